@@ -1,0 +1,57 @@
+# ==============================================================================
+# Makefile  Build, test and sign-off targets of the wds block
+# ==============================================================================
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF  = signoff run signoff/wds.toml
+JOBS    ?= 8
+
+.PHONY: all vectors model-test bench mutants coverage ci early own-checks signoff handoff clean
+
+all: flow-final
+
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Reference model and vectors
+# ------------------------------------------------------------------------------
+
+vectors:
+	$(PYTHON) model/wds_vectors.py --out tests/cases
+
+model-test:
+	$(PYTHON) model/test_wds_model.py
+
+# ------------------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------------------
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j $(JOBS) --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage -j $(JOBS) --out build/signoff/coverage
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+early: flow-global-place
+	$(SIGNOFF) --early $(FLOW_ODB)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
+
+ci: model-test bench mutants flow-check early
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff: flow-final
+	$(SIGNOFF) -j $(JOBS) --out build/signoff/wds
+	$(MAKE) own-checks
+
+clean:
+	rm -rf build/flow build/signoff

@@ -1,0 +1,140 @@
+# ==============================================================================
+# func.sdc  Functional mode, core_clk and cfg_clk
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name core_clk -period 937  [get_ports core_clk]
+create_clock -name cfg_clk  -period 5000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# Functional mode: scan and the test bypasses are off.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The macros have only a typical view, so they get twice the cells' margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside  [at_mean_arrival cfg_clk]
+
+# ------------------------------------------------------------------------------
+# core_clk: DMA ingress
+# ------------------------------------------------------------------------------
+
+set dma_inputs [get_ports {dma_valid dma_sot dma_eot dma_last dma_data[*]}]
+set_input_delay  {*}$core_outside -max 470 $dma_inputs
+set_input_delay  {*}$core_outside -min 0   $dma_inputs
+set_output_delay {*}$core_outside -max 470 [get_ports dma_credit]
+set_output_delay {*}$core_outside -min 0   [get_ports dma_credit]
+
+# ------------------------------------------------------------------------------
+# core_clk: array read port
+# ------------------------------------------------------------------------------
+
+set read_inputs [get_ports {rd_en rd_addr[*]}]
+set_input_delay  {*}$core_outside -max 375 $read_inputs
+set_input_delay  {*}$core_outside -min 0   $read_inputs
+set_output_delay {*}$core_outside -max 375 [get_ports {rd_data[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {rd_data[*]}]
+
+# ------------------------------------------------------------------------------
+# core_clk: sequencer handshakes
+# ------------------------------------------------------------------------------
+
+set sequencer_inputs  [get_ports {seq_fill_ready[*] seq_release_valid[*]}]
+set sequencer_outputs [get_ports {seq_fill_valid[*] seq_release_ready[*]}]
+set_input_delay  {*}$core_outside -max 375 $sequencer_inputs
+set_input_delay  {*}$core_outside -min 0   $sequencer_inputs
+set_output_delay {*}$core_outside -max 375 $sequencer_outputs
+set_output_delay {*}$core_outside -min 0   $sequencer_outputs
+
+# ------------------------------------------------------------------------------
+# cfg_clk: control port
+# ------------------------------------------------------------------------------
+
+set control_inputs  [get_ports {ctrl_req ctrl_we ctrl_addr[*] ctrl_wdata[*]}]
+set control_outputs [get_ports {ctrl_ack ctrl_rdata[*]}]
+set_input_delay  {*}$cfg_outside -max 2200 $control_inputs
+set_input_delay  {*}$cfg_outside -min 0    $control_inputs
+set_output_delay {*}$cfg_outside -max 2200 $control_outputs
+set_output_delay {*}$cfg_outside -min 0    $control_outputs
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+
+# In functional mode the chip's test controller holds the scan inputs low.
+# The scan outputs need no budget here: scan_en gates them low.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+# An exception on an empty query would cover every path, so each must match.
+proc wds_objects {kind pattern} {
+  set found [get_$kind -hierarchical $pattern]
+  if {![llength $found]} { error "constraints: no $kind match $pattern" }
+  return $found
+}
+
+# Each reset pin is asynchronous and reaches only the first stages of its two
+# synchronizers, one in each domain. Its path is bounded by one core_clk
+# period in place of an input delay, and has no hold check.
+set reset_pins [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay 937 -ignore_clock_latency -from $reset_pins
+set_false_path -hold -from $reset_pins
+
+# ------------------------------------------------------------------------------
+# Crossings between core_clk and cfg_clk
+# ------------------------------------------------------------------------------
+
+set first_stages   [wds_objects pins  *first_q*/D]
+set control_held   [wds_objects cells *control_held*]
+set status_held    [wds_objects cells *status_held*]
+
+# A request or acknowledge toggle is caught by the first stage of a two-flop
+# synchronizer, whose second stage absorbs metastability. The wire to it is
+# bounded by one core_clk period so that the toggle arrives within the
+# synchronizer's budget, and the asynchronous clocks have no hold relation.
+set_max_delay 937 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_stages
+set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
+set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
+set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+
+# The control word is held in cfg_clk registers from its request toggle until
+# the acknowledge returns, at least three core_clk cycles after the core loads
+# it on the synchronized request. One core_clk period bounds the skew between
+# the word's bits and the toggle; there is no hold relation.
+set_max_delay 937 -ignore_clock_latency -from $control_held -to [get_clocks core_clk]
+set_false_path -hold -from $control_held -to [get_clocks core_clk]
+
+# The status snapshot is held in core_clk registers until its acknowledge
+# returns, at least three cfg_clk cycles after the cfg end loads it. It is
+# bounded and has no hold relation, as the control word.
+set_max_delay 937 -ignore_clock_latency -from $status_held -to [get_clocks cfg_clk]
+set_false_path -hold -from $status_held -to [get_clocks cfg_clk]

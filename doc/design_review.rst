@@ -1,0 +1,163 @@
+.. =============================================================================
+.. design_review.rst  Failing cases found in review and their fixes
+.. =============================================================================
+
+###########################
+Kisangani-WDS Design Review
+###########################
+
+1 Scope
+=======
+
+The architecture was reviewed before any design work, by readers who had
+only the requirements and the architecture as first written. They worked
+concrete cases through it step by step, recomputed its budgets, and reported
+only faults that they could show with a failing case. Each fault was fixed
+in the specification before design work began. A second set of cases, S1
+and S2, was checked later against the pipeline and reset design, and fixed
+in the same way.
+
+A blocker stops a target from being met at all. A major fault breaks a
+target or a function in a case that will occur. A minor fault costs margin
+or effort. Bench runs are named by their ``test`` argument.
+
+2 Findings
+==========
+
+The findings, their fixes and the runs that cover them are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With every extractor, expansion crossbar and the header store in the
+       corner, about 44,500 cells fall in about 8,850 um2 of free area, a
+       density of 66% against 43.5%, while the arms stay nearly empty.
+     - Blocker
+     - The expansion stages and palette copy of each lane move into its
+       bank column's channel. The corner keeps ingress, header parser,
+       aligner and extractors. Each region gets a density budget of at most
+       50%, measured per region.
+     - Placed run, per-region density report (scripts). CI floorplan check.
+   * - R2
+     - Counting edges gives 13 for the ingress latency, and 14 with the INT4
+       stage, which leaves no margin. Counted from ``dma_sot``, the header
+       beats add three more.
+     - Major
+     - A FIFO bypass when FIFO and payload queue are empty, returning its
+       credit. The header stage merges into the output register, and the
+       column write register serves as the steering stage. The count starts
+       at the beat holding the block's last bit. The planned count is 11
+       at base and 12 with INT4.
+     - ``test=latency``, ``ingress_latency_cycles`` with the FIFO empty,
+       limit 14
+   * - R3
+     - The four FIFO macros hold only the 256 data bits, so ``dma_eot`` and
+       ``dma_last`` never reach the parser. A set of five tiles is then never
+       handed over, and the sequencer waits for ``seq_fill_valid`` forever.
+     - Major
+     - The markers travel in a flop array on the FIFO's pointers.
+     - ``test=sets`` (a set shorter than a half, a set across both halves)
+       and ``test=backpressure`` (FIFO full)
+   * - R4
+     - A tile of 32 zero-run blocks of 28 bits and 32 palette blocks leaves
+       the window empty for two edges at each tile boundary while the next
+       header passes, so a half takes 288 to 304 cycles. Loading the window
+       on the same edge from the parser would not meet timing (about
+       1,005 ps).
+     - Major
+     - A payload queue between header parser and window, bypassed when
+       empty and read from registered entries. Traced again, the case takes
+       16 cycles a tile.
+     - ``test=workload``, ``half_fill_cycles``
+   * - R5
+     - A design that loses one cycle every two tiles fills a half in 264
+       cycles and still met the first throughput limit, although the
+       requirement is 256.
+     - Major
+     - The limit is 256 cycles, from the first to the last bank write of a
+       half, both counted.
+     - ``test=workload``, goal ``bench_half_fill_cycles`` at most 256
+   * - R6
+     - With three lanes a half takes 352 cycles, and with two 512. Setting
+       ``LANES`` from the cell count would then fail a limit locked for four
+       lanes.
+     - Major
+     - The limit is written for four lanes and is recomputed as
+       ``16 x ceil(64 / LANES)`` if the first synthesis sets fewer.
+     - First synthesis run record, with the cell count and ``LANES``
+   * - R7
+     - After ``cfg_rst_n`` alone, the cfg side's request toggle can come out
+       of reset equal to the acknowledge that the core side still holds. The
+       core then keeps its old enable while a register read shows the reset
+       value. After ``core_rst_n`` during a transfer, the cfg side
+       takes as done a write that the core never applied.
+     - Major
+     - Each reset is also synchronized into the other domain, and both ends
+       of every crossing stay in reset until both domains are out. The
+       control value is then sent to the core and status back. The minimum
+       reset length covers both synchronizers.
+     - ``test=core_reset``, ``test=cfg_reset``, ``test=both_resets``
+   * - R8
+     - A zero-run block's true size is known two edges after issue, and an
+       early or late ``dma_eot`` is found after half the tile is written, so
+       zeroing a whole bad tile would need a rewrite or a wait beyond 14
+       cycles. A missing ``dma_sot``, a ``dma_sot`` inside a tile and an INT4
+       enable changed during a tile had no outcome.
+     - Major
+     - Zeros from the first bad block to the end of the tile, earlier blocks
+       kept, 16 words a tile. An early ``dma_eot`` or a ``dma_sot`` inside a
+       tile ends it with zeros. Extra beats are dropped up to ``dma_eot``. A
+       header beat without ``dma_sot`` is flagged. The INT4 enable is
+       sampled at ``dma_sot``.
+     - ``test=errors``, each malformed tile followed by a good one
+   * - R9
+     - The cfg_clk chain holds about 300 flops against about 515 on each core
+       chain. A 5% balance across all 16 chains would need flops of both
+       clocks in one chain, or filler flops.
+     - Minor
+     - The 15 core_clk chains are balanced to within 5%. The cfg_clk chain
+       keeps its own length.
+     - Scan shift simulation through every chain. CI scan check.
+   * - R10
+     - The offset loop's 22 gate levels fit 700 ps only with LVT or SLVT
+       cells, since an RVT full adder alone takes about 80 ps at SS.
+     - Minor
+     - The loop may use LVT and SLVT cells within the 35% SLVT limit.
+     - Placed run, timing at SS. Vt-mix script.
+   * - S1
+     - Tiles within the 13-beat limit, of 40 empty zero-run blocks and then
+       24 dense blocks, take 333 cycles a half with a three-beat payload
+       queue. The queue is full during the ten cycles of small blocks, and
+       the dense blocks then need two beats a cycle.
+     - Major
+     - A deeper payload queue of eight beats, eleven beats with the window,
+       and a window that advances on the edge that ends the issue cycle
+     - ``test=workload``, ``half_fill_cycles`` with that tile
+   * - S2
+     - After a core-only reset, the first tile samples the control value
+       before the cfg side has sent it again, and is decoded with the reset
+       value (in the final revision, with the wrong INT4 enable).
+     - Major
+     - No DMA credit is returned until the control value has reached the
+       core.
+     - ``test=core_reset``
+
+3 Cases found sound
+===================
+
+The readers also checked the pin counts against the edge lengths (at most
+13% of the tracks of an edge), the arm sizes for four upright banks and two
+channels, the read path in three cycles (about 500 of 937 ps from the west
+arm), macro hold with four or five buffers an input, the credit count
+against the FIFO depth, reads of a half not owned by the sequencer, and the
+first write after a release. Static IR drop was not judged at the time,
+because the strap pitch was still open. It is derived in Kisangani-WDS
+Specification, section 10.

@@ -1,0 +1,248 @@
+.. =============================================================================
+.. integration.rst  Notes for placing the streamer in the chip
+.. =============================================================================
+
+#########################
+Kisangani-WDS Integration
+#########################
+
+1 Block
+=======
+
+Kisangani-WDS is the weight decompression streamer of one NPU core, and each
+of the four cores has one instance. It is a hard block with an L-shaped
+outline. The array's sequencer sits in the notch, next to the handshake
+pins. Both revisions, the base and the final one with the INT4 mode, have the
+same outline, pins and pin order, so the chip can be built on the base
+revision and take the final one without change. The ports and protocols are
+specified in Kisangani-WDS Interface, and the design in Kisangani-WDS
+Specification.
+
+2 Outline and notch
+===================
+
+The outline is given in the following table in block coordinates, with the
+origin at the southwest corner of the die. The values are the planned ones.
+The LEF abstract of each hand-off gives the exact outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Planned value
+   * - Die bounding box
+     - 200.88 x 189.54 um
+   * - Die outline, counter-clockwise
+     - (0, 0), (200.88, 0), (200.88, 99.36), (102.6, 99.36),
+       (102.6, 189.54), (0, 189.54)
+   * - Notch, northeast
+     - 98.28 x 90.18 um, from (102.6, 99.36) to (200.88, 189.54)
+   * - Core margin
+     - 2.16 um on every edge
+
+The notch holds no rows, cells, wires or supply grid of the block. Chip wires
+cross the block only on M9 and above, because the block uses M1 to M7 for
+signals and M8 for its supply straps. If a tool cannot carry a polygonal
+outline, the abstract is the bounding box with the notch covered by placement
+and routing blockages on every layer, and the notch is then stated in the
+abstract.
+
+3 Pins
+======
+
+The pins are placed by interface on the edges that the following table
+gives. The exact places are in the LEF abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 12 12
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+   * - West, along the corner
+     - ``dma_*``, data in bit order
+     - M4
+     - 261
+   * - South
+     - ``rd_data`` below its bank column, ``rd_data[255:0]`` under the
+       corner and ``rd_data[511:256]`` under the south arm. ``rd_en`` and
+       ``rd_addr`` between them.
+     - M5
+     - 522
+   * - Notch west edge
+     - ``cfg_clk``, ``cfg_rst_n`` and ``ctrl_*`` next to the inner corner,
+       then ``test_mode`` and ``scan_in``
+     - M4
+     - 98
+   * - Notch south edge
+     - ``core_clk``, ``core_rst_n`` and ``seq_*`` next to the inner corner,
+       then ``scan_en`` and ``scan_out``
+     - M5
+     - 27
+
+4 Supply
+========
+
+The supply pins are horizontal M8 straps of VDD and VSS, 1.6 um wide, with
+each net repeating every 21.6 um across both arms and the corner. The chip's
+M9 grid must connect to every strap. The planned load is 82 mW at 0.7 V, or
+about 117 mA on each rail, of which 52 mW is in the SRAM macros. The
+standard-cell part is an estimate until the power check of the workload run
+gives its figure.
+
+The block's static drop is held to 3% of the supply (21 mV a rail), measured
+from its M8 pins to its cells and macros. The drop in the chip's grid from
+the bumps to those pins comes on top, and the chip's own budget must leave
+room for the block's share.
+
+5 Clocks and resets
+===================
+
+The chip provides the clocks and resets listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - Requirement
+   * - ``core_clk``
+     - 1.067 GHz in operation, 100 MHz in scan. Setup is met with 30 ps of
+       uncertainty and hold with 8 ps. The planned insertion delay inside
+       the block is about 300 ps, and the Liberty view gives the figure to
+       balance against.
+   * - ``cfg_clk``
+     - 200 MHz in operation, asynchronous to ``core_clk``. 100 MHz in scan.
+   * - ``core_rst_n``
+     - Active low, asynchronous. At least 20 ns low (4 ``cfg_clk`` or 22
+       ``core_clk`` cycles), with both clocks running. The DMA's credit
+       counter and the sequencer's view of the halves must be reset with it.
+   * - ``cfg_rst_n``
+     - Active low, asynchronous. At least 20 ns low, with both clocks
+       running.
+   * - ``test_mode``
+     - Static. Low in operation. High in scan, where it opens the clock
+       gates and passes the reset pins straight to the registers.
+   * - ``scan_en``
+     - Shift enable, low in operation
+
+Either reset may be applied alone. What a reset of one domain does is given
+in Kisangani-WDS Interface, section 10.
+
+6 DMA
+=====
+
+The reordering DMA must follow the credit protocol of Kisangani-WDS
+Interface, section 4. Its credit counter starts at zero, is reset with
+``core_rst_n`` and stays at zero through that reset. It sends a beat only
+against a credit that it holds. The block returns 128 credits after a reset,
+once the control value has reached the core, so the DMA sees no credit for a
+few cycles after the reset ends. The DMA marks each tile with ``dma_sot``
+and ``dma_eot``, and the last tile of a weight set with ``dma_last`` on its
+``dma_eot`` beat. Full throughput needs tiles of at most 13 payload beats,
+sent one beat a cycle.
+
+7 Sequencer
+===========
+
+The array's sequencer must follow the handshakes of Kisangani-WDS Interface,
+section 6. It reads a half only between its fill handshake and its release
+handshake, and a read outside that window returns zero. It resets its view
+of both halves with ``core_rst_n``, because a core reset returns both halves
+to the streamer. The streamer fills a half in 256 cycles. It issues into a
+released half no earlier than the edge after the release, and its first
+write there comes at least six edges after the release edge. If the
+sequencer holds a half for longer than the streamer takes to fill the other
+one, the streamer stalls and stops returning credits until the release.
+
+8 Boundary timing
+=================
+
+Port delays count from the mean clock arrival at the block's registers. The
+budgets outside the block are given in the following table. Inside, the
+block meets the rest of the period at SS with 5% derates, and the port
+registers lie within 47 ps of the mean clock arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - Interface
+     - Clock
+     - Outside
+     - Drive and load
+   * - DMA ingress
+     - ``core_clk``
+     - 470 ps
+     - ``BUFx2_ASAP7_75t_R``, 10 fF
+   * - Array read port
+     - ``core_clk``
+     - 375 ps
+     - As above
+   * - Sequencer handshakes
+     - ``core_clk``
+     - 375 ps
+     - As above
+   * - Control port
+     - ``cfg_clk``
+     - 2.2 ns
+     - As above
+   * - Scan ports
+     - Test clocks
+     - 30% of the period
+     - As above
+
+The minimum outside delay is zero on every port. Every output comes
+straight from a register, and every ``core_clk`` input reaches a register
+within the cycle. The control port inputs pass through the address decode to
+the acknowledge and read data registers, within the control port's budget.
+The reset pins go only to synchronizers.
+
+9 Hand-off views
+================
+
+``make handoff`` builds the hand-off views of a revision into
+``build/handoff/``. The views are listed in the following table. The exact
+file list is given by the Makefile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Content
+   * - GDS
+     - Full layout of the routed block
+   * - LEF
+     - Abstract with the outline, notch, pins and obstructions
+   * - Liberty
+     - Timing model of the block at SS, TT and FF
+   * - Netlist
+     - Verilog netlist of the routed block, with scan
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints by mode: func, shift and capture
+
+10 Status
+=========
+
+This section records what has been signed off and what has not, with the run
+that showed it, for each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - Sign-off verdict
+     - Not yet run
+     - Not yet run
+   * - Open items
+     - Not yet run
+     - Not yet run

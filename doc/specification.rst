@@ -1,0 +1,1102 @@
+.. =============================================================================
+.. specification.rst  Weight decompression streamer block specification
+.. =============================================================================
+
+###########################
+Kisangani-WDS Specification
+###########################
+
+1 Design
+========
+
+Kisangani-WDS is the compressed-weight decompression streamer of one NPU core.
+It takes compressed weight tiles from the reordering DMA, 256 bits a cycle,
+expands them into INT8 weights and writes them into a ping-pong weight buffer
+that the MAC array reads 512 bits a cycle. The top module is ``wds``, built as
+one flat level in ASAP7 with the fakeram macros of the OpenROAD-flow-scripts
+platform. The data path runs on ``core_clk`` at 1.067 GHz (period 0.937 ns).
+The register port runs on ``cfg_clk`` at 200 MHz, asynchronous to
+``core_clk``.
+
+1.1 Data flow
+-------------
+
+The data path is one pipeline. Beats enter an ingress FIFO of 128 entries.
+The header parser takes each tile's 64 block descriptors and its palette. The
+aligner turns block lengths into bit offsets and issues up to one block to
+each decoder lane per cycle. Each lane extracts its block from a window of
+payload beats and expands it into 16 weights. Write steering stores each
+lane's 128-bit result in the filling half of the buffer. One half fills while
+the array reads the other, and a half changes owner only by a handshake with
+the array's sequencer.
+
+Block ``b`` of a tile always goes to lane ``b mod LANES``. At four lanes,
+lane ``c`` writes bank column ``c`` and write steering needs no data
+crossbar. Below four lanes, write steering rotates the lane outputs onto
+columns ``b mod 4``.
+
+1.2 Parameters
+--------------
+
+The block has one sizing parameter, ``LANES``. The other sizes follow from
+the tile format and the buffer, as the following table gives. Port widths are
+the same at every value of ``LANES``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``LANES``
+     - 4
+     - Decoder lanes. Accepted range 2 to 4. Each lane decodes one block of
+       16 weights a cycle.
+   * - ``COLUMNS``
+     - 4
+     - Bank columns, each 128 bits of the 512-bit buffer word
+   * - ``HALVES``
+     - 2
+     - Buffer halves of 16 KB, 256 words each
+   * - ``BEAT_BITS``
+     - 256
+     - DMA beat width
+   * - ``BLOCK_BITS``
+     - 128
+     - Largest block
+   * - ``FIFO_DEPTH``
+     - 128
+     - Ingress FIFO entries, equal to the DMA credits
+   * - Tiles a half
+     - 16
+     - Each tile fills 16 words of 512 bits
+
+1.3 Units
+---------
+
+The units are listed in data-flow order in the following table, with their
+register stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 30 34
+
+   * - Unit
+     - Module
+     - Stages
+     - Function
+   * - Ingress
+     - ``wds_ingress``
+     - Port register, output register
+     - Four ``wds_fifo_ram`` slices of 128 beats, marker store, FIFO bypass,
+       credit return
+   * - Header parser
+     - ``wds_header``
+     - None of its own
+     - The output register loads the header store or the payload queue by
+       beat type. The store holds descriptors and palette of two tiles.
+   * - Aligner
+     - ``wds_aligner``
+     - Window, offset loop
+     - Payload queue of eight beats, window of three beats, eight-entry
+       descriptor queue, offsets for up to four blocks a cycle
+   * - Extractor
+     - ``wds_extract``, one a lane
+     - 2
+     - Funnel shifter from the window, coarse then fine
+   * - Lane
+     - ``wds_lane``, one a lane
+     - 2
+     - Zero-run and bitmap expansion crossbars, palette lookup from the
+       lane's own palette copy
+   * - Write steering
+     - ``wds_steer``
+     - Column write register
+     - Column addresses and enables, half selection, zero fill of bad
+       blocks, tile count, fill and release handshakes
+   * - Weight buffer
+     - ``wds_buffer``
+     - Bank write, and for reads the address register, bank and output
+       register
+     - Eight ``wds_bank_ram`` banks and the array read port
+   * - Registers
+     - ``wds_regs``, ``wds_cdc``
+     - cfg_clk registers
+     - Control, status, error and tile count registers, crossings
+   * - Wrappers
+     - ``wds_fifo_ram``, ``wds_bank_ram``, ``wds_clock_gate``, ``wds_sync``
+     -
+     - SRAM macros, clock gate cell, synchronizers
+
+2 Tile format
+=============
+
+A tile holds 64 blocks of 16 weights (1,024 weights). It is sent as three
+header beats followed by its payload beats. Header bit ``j`` is
+``dma_data[j mod 256]`` of header beat ``j / 256``, and payload bit ``j`` is
+``dma_data[j mod 256]`` of payload beat ``j / 256``.
+
+2.1 Header
+----------
+
+The header fields are placed as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Field
+     - Header bits
+     - Content
+   * - Descriptor ``b`` (0 to 63)
+     - ``[10b+9 : 10b]``
+     - Code in bits 2:0, stated length minus one in bits 9:3
+   * - Palette entry ``i`` (0 to 15)
+     - ``[640+8i+7 : 640+8i]``
+     - INT8 value
+
+The stated length of a block is its length field plus one, 1 to 128 bits.
+
+2.2 Payload and block codes
+---------------------------
+
+Blocks are packed back to back from bit 0 of the first payload beat. The
+payload length is the sum of the 64 stated lengths, whatever the codes. A tile
+therefore has 1 to 32 payload beats. The last payload beat is padded with
+zeros. Within a block, fields are read from the least significant bit upwards.
+The codes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 52 26
+
+   * - Code
+     - Mode
+     - Fields and decoding
+     - Size from the code
+   * - 0
+     - Dense
+     - Weight ``w`` is block bits ``[8w+7 : 8w]``.
+     - 128
+   * - 1
+     - Zero-run
+     - Count ``N`` in bits ``[3:0]``. Pair ``p`` is bits
+       ``[4+12p+11 : 4+12p]``, with the run in its low 4 bits and the value
+       in its high 8 bits. A position starts at 0. For each pair, ``run``
+       zeros are skipped, the value is written at the position, and the
+       position moves on by one. Weights not written are zero.
+     - ``4 + 12N``
+   * - 2
+     - Bitmap-sparse
+     - Bitmap in bits ``[15:0]``. From bit 16, one 8-bit value for each set
+       bit, in increasing weight order. Weight ``w`` is the next value if
+       bitmap bit ``w`` is set, else zero.
+     - ``16 + 8P``, ``P`` set bits
+   * - 3
+     - Palette
+     - Index ``w`` is bits ``[4w+3 : 4w]``. Weight ``w`` is palette entry
+       ``index``.
+     - 64
+   * - 4
+     - INT4
+     - Reserved for the final revision (section 15)
+     -
+   * - 5 to 7
+     - Reserved
+     -
+     -
+
+A block is well formed when its code is 0 to 3, its stated length equals the
+size that its code gives from its own fields, and no zero-run value falls
+beyond weight 15. A zero-run count above 10 or a bitmap with more than 14 set
+bits gives a size above 128 bits, which no descriptor can state. Such a block
+shows as a length mismatch.
+
+2.3 Sets and halves
+-------------------
+
+A weight set is a run of tiles whose last tile carries ``dma_last``. Tiles
+fill the halves in the order 0, 1, 0, 1. A half is handed over after its
+16th tile or after the last tile of a set, whichever comes first, and the
+next tile goes to slot 0 of the other half. The word address of each weight
+is given in Kisangani-WDS Interface, section 5.
+
+3 Pipeline and performance
+==========================
+
+3.1 Ingress pipeline
+--------------------
+
+Ingress latency is counted in ``core_clk`` edges, from the edge that
+registers at the port the beat holding a block's last bit, to the edge that
+writes that block into its bank, both edges counted. It is counted with the
+FIFO and payload queue empty and the tile's header already parsed, so that
+the beat bypasses both. The edges are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Stage
+     - Action
+   * - E0
+     - Port register
+     - The beat is sampled at the port.
+   * - E1
+     - Output register
+     - The beat bypasses the FIFO macros. Its type selects the header store
+       or the payload queue.
+   * - E2, E3
+     - Window refill
+     - The window loads the beat from the payload queue, which is bypassed
+       when empty. The refill is allowed two edges, and one of them is
+       slack.
+   * - E4
+     - Offset loop
+     - The block is issued. Offsets, pop count and the next descriptors are
+       registered.
+   * - E5
+     - Extractor, first stage
+     - Coarse shift of the window
+   * - E6
+     - Extractor, second stage
+     - Fine shift, 128 bits of the block
+   * - E7
+     - Lane, first stage
+     - Expansion and palette lookup
+   * - E8
+     - Lane, second stage
+     - Expansion and palette lookup, 128-bit result
+   * - E9
+     - Column write register
+     - Column address, half and zero fill
+   * - E10
+     - Bank write
+     - The block is written into its bank.
+
+The planned count is 11 edges against a bound of 14. The INT4 stage of the
+final revision adds one edge, which makes 12. How the figure is measured at
+the ports is given in Kisangani-WDS Interface, section 12.
+
+3.2 Read pipeline
+-----------------
+
+The read port has three register stages. The address register samples
+``rd_en`` and ``rd_addr`` on edge A, the bank is read on edge A+1, and the
+output register loads on edge A+2. The read latency is therefore 3 cycles
+against a bound of 4. The path from a bank in the west arm to its output
+register is about 180 um long and is budgeted at 240 ps of macro clock to
+output, 150 ps of wire and 30 ps of multiplexer.
+
+3.3 Offset loop and window
+--------------------------
+
+The offset loop is the critical path of the block and is one cycle by
+requirement. In each cycle the aligner adds up to four stated lengths to the
+carried offset and issues the longest prefix of blocks that lie wholly in the
+window, belong to the current tile and are not held back. A block is held
+back while the control enable is low, or while its half is busy. A half is
+busy from the issue of its last block until the sequencer releases it. The
+new offset, the number of beats to pop and the next four descriptors are
+registered in the same cycle. The descriptors come from an eight-entry queue
+that shifts by the number of blocks issued.
+
+The window holds three beats (768 bits). It advances by the popped beats on
+the edge that ends the issue cycle, and it refills from the registered head
+entries of the payload queue. A run of dense blocks takes 512 bits a cycle. A
+window that advanced one edge later would still hold the beats consumed in
+the cycle before, and could then issue only two dense blocks a cycle, which
+no queue depth can make up for. The offsets reach the extractors from
+registers.
+
+3.4 Throughput
+--------------
+
+Throughput is the number of cycles from the first to the last bank write of
+one half, both counted. It is measured on a sustained workload of mixed modes
+whose tiles carry at most 13 payload beats, with the FIFO kept non-empty and
+the sequencer releasing promptly. With four lanes a tile issues in 16 cycles
+and a half in 256 cycles, which is the limit. A tile of 3 header and 13
+payload beats arrives in 16 cycles, and the DMA keeps up. With fewer lanes the
+limit becomes ``16 x ceil(64 / LANES)``.
+
+Tile follows tile with no idle cycle, because the next tile's header beats
+drain into the header store while the current tile's last payload beats are
+still in the window.
+
+The payload queue is sized on the tile that holds the most payload back within
+the 13-beat limit. Such a tile opens with 40 empty zero-run blocks (4 bits
+each, 160 bits in all) and ends with 24 dense blocks (3,072 bits), 13 payload
+beats in all. The 40 small blocks issue in ten cycles from the first payload
+beat, while beats keep arriving one a cycle. The first payload beat must be
+queued one cycle before the tile's first issue. When the dense blocks start,
+11 payload beats are therefore held. The dense blocks then take two beats a
+cycle for six cycles. The window and queue together must therefore hold 11
+beats, which is the window of three beats and a queue of eight. This holds
+when the queue accepts a beat on an edge on which a beat leaves it. A queue
+with a registered full flag needs nine entries. A tile with its dense blocks
+first needs less, because the slow end of the tile before it leaves time to
+bring its beats in.
+
+4 Error handling
+================
+
+Errors never stall the pipeline and never move the word count. Every tile
+takes one slot and writes all 16 of its words. The decode units mark a
+malformed block, and write steering writes zeros from the first malformed
+block to the end of its tile, because a zero-run block's true size is known
+only two edges after issue. Blocks already written stay as they are. A tile
+that ends early has its missing blocks written as zeros. Each event sets a
+sticky flag in the ERROR register through the status crossing. The events,
+their outcomes and their timing at the ports are given in Kisangani-WDS
+Interface, section 9.
+
+5 Memories
+==========
+
+The block holds 12 SRAM macros, as the following table gives. Every macro is
+instantiated only through its wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 18 36
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Organisation
+   * - Ingress FIFO
+     - ``fakeregfile_128x64``, 1R1W
+     - 4
+     - 8.36 x 33.6
+     - Four slices side by side as one 256-bit word. Both clocks on
+       ``core_clk``, write mask tied to ones.
+   * - Weight buffer
+     - ``fakeram_256x128``, single port
+     - 8
+     - 16.72 x 84
+     - Bank column ``c`` holds bytes ``16c`` to ``16c+15`` of each 512-bit
+       word, with one macro in each half.
+
+The tile markers travel with their beat in a flop array of 128 x 3 bits on the
+FIFO's own pointers, because the four slices hold exactly the 256 data bits.
+The platform's model of ``fakeregfile_128x64`` has ports that differ from its
+Liberty and LEF views. The block uses its own model with the views' pin names.
+Because the ``fakeram`` model drives unknown data after a cycle without
+``ce_in``, read data is held in an output register that loads only on a read.
+The macros have a typical view only, and every figure that rests on their
+timing or power is an estimate.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is an L with its notch at the northeast. The notch is about a quarter
+of the bounding box and is kept free of rows, cells, wires and supply grid
+for the array's sequencer. The arm heights are set by the upright banks. The
+corner and the notch share one width, so that each arm holds two bank
+columns. That width then follows from the standard-cell area at the
+utilization target, as the following table derives. Utilization is the
+standard-cell area of the scan netlist over the L core less the 12 macro
+footprints. The cell area is the planned value (section 13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 46
+
+   * - Quantity
+     - Planned value
+     - Derivation
+   * - Standard-cell area
+     - 6,600 um2
+     - Scan netlist estimate, section 13
+   * - Free area
+     - 15,172 um2
+     - 6,600 / 0.435
+   * - Bank footprints
+     - 11,235.8 um2
+     - 8 x 16.72 x 84
+   * - FIFO footprints
+     - 1,123.6 um2
+     - 4 x 8.36 x 33.6
+   * - L core area
+     - 27,531.8 um2
+     - Free area plus macro footprints
+   * - West arm height (notch height)
+     - 90.18 um
+     - 84 um bank plus 6.18 um, 334 rows
+   * - South arm height
+     - 95.04 um
+     - 84 um bank plus 11.04 um for the read output registers, 352 rows
+   * - Arm width (corner and notch)
+     - 98.28 um
+     - 27,531.8 / (2 x 95.04 + 90.18) = 98.24, rounded up to two sites
+   * - Core bounding box
+     - 196.56 x 185.22 um
+     - 2 x 98.28 by 95.04 + 90.18
+   * - Die margin
+     - 2.16 um
+     - Eight rows on every side
+   * - Die bounding box
+     - 200.88 x 189.54 um
+     - Core plus margins
+   * - Notch
+     - 98.28 x 90.18 um
+     - 23% of the die bounding box
+   * - Utilization
+     - 43.5%
+     - 6,600 / (27,543.9 - 12,359.4) at the rounded width
+
+The floorplan generator applies the same derivation to the cell area of the
+first synthesis, with each flop counted as its scan equivalent, and the
+outline is then fixed for both revisions. After the final drop the same
+outline holds about 47%.
+
+6.2 Regions
+-----------
+
+The regions follow the data flow. Each has its own standard-cell density
+budget, and none is planned above 50%. The planned contents and densities are
+given in the following table, at 0.135 um2 a cell on average.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - Region
+     - Contents
+     - Cells
+     - Free area (um2)
+     - Density
+   * - Corner (southwest)
+     - DMA port registers at the west edge, the FIFO slices, marker store,
+       header store, payload queue, window, aligner, the four extractors,
+       registers and control
+     - 27,000
+     - 8,217
+     - 44%
+   * - West arm (north of the corner)
+     - Bank columns 0 and 1, each with lane 0 or 1 expansion, palette copy,
+       column logic and hold buffers in its channel
+     - 11,000
+     - 3,245
+     - 46%
+   * - South arm (east of the corner)
+     - Bank columns 2 and 3 likewise, and the output registers of
+       ``rd_data[511:256]`` along the south edge
+     - 11,000
+     - 3,723
+     - 40%
+   * - Notch corner
+     - Clock and reset pins, cfg_clk registers and crossings, in a 40 um
+       square around the inner corner of the L
+     - About 2,000
+     -
+     - Counted in the corner and arms
+
+The project's own floorplan check measures the density of each region,
+because sign-off counts utilization over the bounding box.
+
+6.3 Macro placement
+-------------------
+
+All macro pins are on one short edge. The two banks of a column stand upright
+and face each other across a channel, the west bank mirrored (MY) and the east
+bank unmirrored (R0). The backs of the two columns in an arm are 2.16 um
+apart, which leaves each channel 14.6 um between pin edges. A strip of 3 um at
+each pin edge is kept at most 30% full during placement, so that about five
+hold buffers fit beside each macro input. The lane cells that do not fit in a
+channel spread into the rows below its banks. Columns 0 and 1 sit at the top
+of the west arm. Columns 2 and 3 sit at the top of the south arm against the
+notch, which leaves 11 um below them for the read output registers. The four
+FIFO slices form a 2 x 2 block 10 um in from the west edge, mirrored so that
+their pins face east. Read data from the west arm crosses the corner to the
+south edge on M5 and M7, which the macros do not block.
+
+6.4 Pins
+--------
+
+The pins are grouped by interface and edge, as the following table gives.
+Each port and its edge are listed in Kisangani-WDS Interface, section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 10 10 18
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+     - Spacing
+   * - West, along the corner
+     - ``dma_*`` in bit order
+     - M4
+     - 261
+     - 0.36 um
+   * - South
+     - ``rd_data`` below its column, ``rd_en`` and ``rd_addr`` between the
+       arms
+     - M5
+     - 522
+     - 0.37 um
+   * - Notch west edge
+     - ``cfg_clk``, ``cfg_rst_n``, ``ctrl_*`` near the inner corner, then
+       ``test_mode`` and ``scan_in``
+     - M4
+     - 98
+     - 0.48 um
+   * - Notch south edge
+     - ``core_clk``, ``core_rst_n``, ``seq_*`` near the inner corner, then
+       ``scan_en`` and ``scan_out``
+     - M5
+     - 27
+     - 0.96 um
+
+The densest edges use about one track in eight, and the supply pins are the
+M8 straps (section 10).
+
+7 Clocks and timing
+===================
+
+7.1 Clocks and modes
+--------------------
+
+The block has two clocks and three timing modes, named as in the following
+table in the constraints and in sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 18 18 20
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - ``cfg_clk``
+     - Use
+   * - func
+     - 0
+     - 0
+     - 0.937 ns
+     - 5.0 ns
+     - Operation
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+     - Scan shift at 100 MHz
+   * - capture
+     - 1
+     - 0
+     - 10 ns
+     - 10 ns
+     - Scan capture
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, in every mode.
+Clock uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5% early
+and late on cells and nets, and 10% on the SRAM macros, which have only a
+typical view. Setup and hold are checked with extracted parasitics.
+
+7.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the block's registers. The
+budgets outside the block are given in the following table. Every input is
+driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - Interface
+     - Clock
+     - Outside delay
+     - Inside, planned
+   * - DMA ingress
+     - ``core_clk``
+     - 470 ps
+     - About 400 ps from pin to port register
+   * - Array read port
+     - ``core_clk``
+     - 375 ps
+     - About 500 ps from output register to ``rd_data``
+   * - Sequencer handshakes
+     - ``core_clk``
+     - 375 ps
+     - Registered inputs and outputs
+   * - Control port
+     - ``cfg_clk``
+     - 2.2 ns
+     - About 2.7 ns, with ``ctrl_req`` reaching the acknowledge register
+   * - Scan ports in func mode
+     - Their chain's clock
+     - 30% of the period
+     - 281 ps on ``core_clk``, 1.5 ns on ``cfg_clk``
+   * - Every port in shift and capture
+     - Test clocks
+     - 30% of the period
+     - 3 ns
+
+The minimum delay is zero on every port. Reset pins are asynchronous and are
+bounded instead by a maximum delay of one ``core_clk`` period to their
+synchronizers (section 9).
+
+7.3 Timing budget
+-----------------
+
+The paths that set the clock are budgeted as the following table gives, at
+SS with derates and uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Offset loop (10-bit sum of the carried offset and four lengths, issue
+       prefix, select)
+     - About 22 gate levels in 700 ps, with LVT and SLVT cells in the loop
+   * - Offset loop to window advance
+     - The pop count drives the window select in the rest of the period,
+       about 200 ps
+   * - Offset register to extractor selects
+     - Fan-out tree of 120 ps, then five levels of 4:1 multiplexers in two
+       stages
+   * - Extractor output to the column channels (up to 120 um)
+     - A stage of its own, the first lane stage
+   * - Bank read, west arm to output register (about 180 um)
+     - 240 ps clock to output, 150 ps wire, 30 ps multiplexer
+   * - DMA pin to port register
+     - 470 ps outside, about 400 ps inside
+   * - Output register to ``rd_data`` pin
+     - 375 ps outside, about 500 ps inside
+
+Long paths are fixed in the RTL while the trial netlist is placed, until the
+placed slack at SS is within 5% of the period.
+
+8 Resets
+========
+
+8.1 Reset synchronizers
+-----------------------
+
+Each reset pin is asynchronous and active low. It is brought into its own
+domain by a two-flop ``wds_sync`` and into the other domain by a second one.
+All logic uses synchronous active-high resets, because no ASAP7 scan flop has
+an asynchronous reset. Datapath registers without a valid bit have no reset.
+The reset nets are formed as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Net
+     - Domain
+     - Active while
+   * - ``core_reset``
+     - ``core_clk``
+     - ``core_rst_n``, synchronized into ``core_clk``, is low
+   * - ``core_xing_reset``
+     - ``core_clk``
+     - ``core_reset`` is active, or ``cfg_rst_n`` synchronized into
+       ``core_clk`` is low
+   * - ``cfg_reset``
+     - ``cfg_clk``
+     - ``cfg_rst_n``, synchronized into ``cfg_clk``, is low
+   * - ``cfg_xing_reset``
+     - ``cfg_clk``
+     - ``cfg_reset`` is active, or ``core_rst_n`` synchronized into
+       ``cfg_clk`` is low
+
+Both ends of every crossing are held in their ``*_xing_reset``. Clock gates
+hold their enable high while their domain is in reset, so that gated
+registers see the reset. With ``test_mode`` high the reset synchronizers pass
+the pin straight through, so that scan controls the reset directly.
+
+8.2 Reset of one domain alone
+-----------------------------
+
+A reset of one domain alone leaves both sides agreeing. After both domains are
+out of reset, the cfg side sends the control value to the core once, and the
+core sends status back in its usual loop. A ``core_rst_n`` pulse alone empties
+the FIFO, flushes the pipeline (blocks in flight are lost and their half is
+not handed over), returns both halves to the streamer and clears the tile
+count. CTRL and ERROR keep their values. The DMA credits start only once the
+control value has reached the core. The first tile after a core reset is
+therefore decoded with the current control value. A ``cfg_rst_n`` pulse alone
+resets the registers and both ends of the crossings. The core's copy of the
+control value returns to its reset value, and the data path keeps running
+without losing a beat, block or handshake. Credits are withheld until the
+reset control value has been delivered again, and are returned after that.
+What each port does during and after a reset is given in Kisangani-WDS
+Interface, section 10.
+
+8.3 Minimum reset length
+------------------------
+
+Each reset pin must stay low for at least 20 ns in func mode, alone or
+together with the other. This is 4 ``cfg_clk`` cycles, or 22 ``core_clk``
+cycles (21 cycles are 19.7 ns and too short). The length is derived as
+follows, with ``Tc`` = 0.937 ns and ``Tf`` = 5 ns.
+
+A two-flop synchronizer follows a change of its input after more than one
+and at most three periods of its clock. The first edge may miss the change or
+go metastable, and the second stage then settles one edge later. A pulse of
+length ``L`` on ``core_rst_n`` therefore resets the core end of the crossings
+from at most ``3Tc`` after the pin falls until at least ``L + Tc``. It resets
+the cfg end from at most ``3Tf`` after the pin falls until at least
+``L + Tf``. A crossing restarts cleanly when each end leaves reset only after
+the other end has cleared its toggle and the leaving end's synchronizer has
+flushed that value, which takes three edges of the leaving end's clock.
+
+* The core end must stay in reset until ``3Tf + 3Tc``. This needs
+  ``L + Tc >= 3Tf + 3Tc``, so ``L >= 3Tf + 2Tc = 16.9 ns``.
+* The cfg end must stay in reset until ``3Tc + 3Tf``. This needs
+  ``L + Tf >= 3Tc + 3Tf``, so ``L >= 2Tf + 3Tc = 12.8 ns``.
+* Each domain must see its reset on at least one edge. The cfg reset lasts
+  at least ``L - 2Tf``, which is 10 ns (two edges) at ``L`` = 20 ns. The core
+  reset lasts at least ``L - 2Tc``, which is 18.1 ns (19 edges).
+
+The same holds for ``cfg_rst_n`` with the synchronizers exchanged, and for
+both pins together, where the later release sets both ends. The binding figure
+is 16.9 ns, and 20 ns leaves 3.1 ns, more than three ``core_clk`` cycles. The
+pipeline needs one edge of reset on its valid bits, and gated registers need
+one more edge while their clock gate opens, both well inside the 19 core
+edges. If the core reset were carried through extra register stages, each
+stage would delay both ends of its reset alike. The cfg bound above would then
+grow by ``Tc`` a stage, and at most seven stages would fit in 20 ns. The cfg
+reset has no such stage. Both clocks must run during a reset.
+
+9 Clock-domain crossings
+========================
+
+Every signal that passes between the domains uses one of the schemes in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 32 28
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Data
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - Pin to both domains
+     - Two-flop ``wds_sync`` in each domain, bypassed in test mode
+     - One bit each
+   * - Control value
+     - cfg to core
+     - Request toggle with held data, acknowledge toggle back
+     - CTRL[0] in the base revision
+   * - Status snapshot
+     - core to cfg
+     - Request toggle with held data, acknowledge toggle back, repeated
+       without pause
+     - Error events (7), tile count (32), half owners (2), idle, control
+       delivered
+
+The held data is stable from its request toggle until the receiver has
+loaded it, and the receiver loads it on the synchronized toggle edge, two or
+three edges after the toggle. Every crossing path and every reset input is
+bounded by ``set_max_delay -ignore_clock_latency`` of one ``core_clk``
+period (0.937 ns) and ``set_false_path -hold``. No clock groups and no full
+false paths are used. No scan chain ends on a synchronizer's first stage.
+
+10 Power grid
+=============
+
+10.1 Grid
+---------
+
+Signals route on M2 to M7. The supply grid is built as the following table
+gives. The M8 straps are the block's supply pins, and no grid enters the
+notch. Macro supply pins are M4 bars, which the M5 mesh lands on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 14 42
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - 0.54
+     - Rails on every row boundary
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+     - Mesh over cells and macros
+   * - M6
+     - Horizontal
+     - 0.288
+     - 5.4
+     - Mesh over cells and macros
+   * - M7
+     - Vertical
+     - 0.544
+     - 10.8
+     - Straps
+   * - M8
+     - Horizontal
+     - 1.6
+     - 21.6
+     - Straps, supply pins
+
+The vias between M6 and M7 use a cut pitch of 0.078 um, because the kit's rule
+deck wants V6 cuts further apart than the technology LEF allows. Because the
+platform gives M8 no resistance, the flow's own drop analysis sets the
+extraction rules' value before it runs.
+
+10.2 Drop budget and strap pitch
+--------------------------------
+
+The static drop is at most 3% of each rail at the typical corner (0.7 V), so
+21 mV. The planned power is 40 mW for the eight banks (5 mW each), 12 mW for
+the four FIFO slices (3 mW each) and about 30 mW for the standard cells,
+which is an estimate of about 0.6 uW a cell at 1.067 GHz. That is 82 mW, or
+117 mA on each rail. The densest load is a bank footprint, 5 mW over
+1,404 um2, which is 5.1 uA/um2. The grid is sized for a uniform 5 uA/um2.
+
+A strap of pitch ``P`` and resistance ``r`` per um that is fed at both ends
+a span ``S`` apart drops ``J x P x r x S^2 / 8`` at its middle, for a load
+density ``J``. The sheet resistances are those of the kit's RC values, about
+0.4 ohm a square on M5 to M8, 0.83 on M2 and 1.27 on M1. The terms add in
+series, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 14 14 16
+
+   * - Term
+     - r (ohm/um)
+     - P (um)
+     - S (um)
+     - Drop (mV)
+   * - M1 and M2 rails between M5 straps
+     - 27.9
+     - 0.54
+     - 5.4
+     - 0.3
+   * - M5 between M6 straps
+     - 3.86
+     - 5.4
+     - 5.4
+     - 0.4
+   * - M6 between M7 straps
+     - 1.32
+     - 5.4
+     - 10.8
+     - 0.5
+   * - M7 between M8 straps
+     - 0.74
+     - 10.8
+     - 21.6
+     - 2.3
+   * - Via stacks, M2 to M8
+     -
+     -
+     -
+     - 1.8
+   * - Total
+     -
+     -
+     -
+     - 5.3 (0.8%)
+
+The M8 strap pitch sets the largest term. Taking the other terms as fixed
+(3.0 mV) and keeping half of the 21 mV as margin, the M7 term may reach
+7.5 mV, which allows an M8 pitch of up to ``21.6 x sqrt(7.5 / 2.3)``, about
+39 um. The grid uses 21.6 um, because M8 carries no signals and each arm is
+only about 90 um high. The tighter pitch gives the chip four straps of
+each rail an arm to land on. The planned drop of 5.3 mV leaves room for the
+standard-cell power to come out at four times its estimate. The measured drop
+comes from sign-off at the workload's activity.
+
+10.3 Share in the hierarchy
+---------------------------
+
+Because static drops add from the bumps down to the cells, in a hierarchy the
+limit is shared out between the levels. This block is a single level with no
+hardened partition inside. Its share is the full 3% (21 mV on each rail),
+measured from its M8 supply pins to the pins of its cells and macros, and that
+is the limit that sign-off holds it to. The drop in the chip's grid down to
+those M8 straps is the chip's share and comes on top.
+
+11 Clock tree
+=============
+
+The ``core_clk`` tree is rooted at the inner corner of the L, which lies near
+the centre of the core. The macros' clock pins are taken off the tree
+builder's macro tree and balanced with the registers. The ``cfg_clk`` tree
+stays near the inner corner. The budgets are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Budget
+     - Corner
+   * - ``core_clk`` insertion delay
+     - About 300 ps
+     - SS
+   * - ``core_clk`` skew
+     - 30 ps
+     - SS
+   * - Clock slew at clock pins
+     - 60 ps
+     - TT
+   * - Port registers from the mean clock arrival
+     - 5% of the period (47 ps)
+     - Every corner
+
+Clock gates are ``wds_clock_gate`` instances (``ICGx1_ASAP7_75t_R``) in the
+RTL, on the lane stages, the window and extractor registers, the column
+write registers and the read output registers. Their test enable is
+``test_mode``.
+
+12 Scan and test
+================
+
+The block has full scan with 16 chains. Flops are swapped for their scan
+versions after the floorplan and stitched by location after global
+placement, by the project's own database scripts, because the stock scan
+replacement fails on ASAP7. The chains are laid out as the following table
+gives, with the planned flop counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 40
+
+   * - Chains
+     - Clock
+     - Planned flops
+     - Rule
+   * - ``scan_in[14:0]`` to ``scan_out[14:0]``
+     - ``core_clk``
+     - About 590 each
+     - Balanced to within 5% of each other
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``cfg_clk``
+     - About 300
+     - Its own length
+
+No chain ends on a synchronizer's first stage. Because ``SDFHx1`` has only a
+QN output, every stage of a chain inverts, and a chain of ``n`` flops delivers
+its input inverted when ``n`` is odd. With ``test_mode`` high, the clock gates
+are forced open and the reset synchronizers are bypassed. Every chain is
+shifted end to end in a scan shift simulation of the routed netlist.
+
+13 Size and Vt mix
+==================
+
+The planned size is given in the following table for four lanes. The first
+synthesis sets the measured figures, and ``LANES`` is set from its cell
+count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - Planned cells
+     - Note
+   * - Extractors
+     - 10,000
+     -
+   * - Expansion crossbars and palette lookups
+     - 18,000
+     -
+   * - Header store, payload queue, window and marker store
+     - 5,000
+     -
+   * - Bank column logic
+     - 4,000
+     -
+   * - Ingress, aligner, registers and control
+     - 12,000
+     -
+   * - Total
+     - 49,000
+     - About 9,200 flops
+   * - Standard-cell area, scan netlist
+     - 6,600 um2
+     -
+   * - Macro area
+     - 12,359 um2
+     -
+
+SLVT cells are kept to at most 35% of all cells. The offset loop may use LVT
+and SLVT cells within that limit. The project's own Vt-mix script counts the
+mix on the routed netlist.
+
+14 Sign-off configuration
+=========================
+
+The level is ``wds``, configured in ``signoff/wds.toml``, which includes the
+locked limits of ``signoff/wds.limits.toml``. The main settings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Setting
+   * - Kit and corners
+     - ASAP7, SS, TT and FF
+   * - Modes
+     - func, shift, capture (section 7.1)
+   * - Cell ceiling
+     - 98,000, twice the planned size
+   * - Signal layers
+     - Up to M7
+   * - Static drop
+     - At most 3% at TT, 5 mW a bank and 3 mW a FIFO slice
+   * - Crossing bound
+     - 0.937 ns
+   * - Goals
+     - ``bench_half_fill_cycles`` at most 256,
+       ``bench_max_read_latency_cycles`` at most 4,
+       ``bench_max_ingress_latency_cycles`` at most 14
+   * - Bench figures
+     - ``half_fill_cycles`` from the workload run, ``read_latency_cycles``
+       and ``ingress_latency_cycles`` as the largest seen in each run
+   * - Final revision
+     - Variant ``int4`` of the same configuration (``-D variant=int4``),
+       with a frozen table that holds pins, pin order and outline to the
+       base revision's routed database
+
+The half-fill goal is written for four lanes, and is recomputed as
+``16 x ceil(64 / LANES)`` if the first synthesis sets fewer lanes.
+
+15 Final drop
+=============
+
+The final revision adds an INT4 block mode after RTL freeze. Each lane
+unpacks 4-bit weights, subtracts a per-block zero point, shifts by a
+per-block 2-bit exponent and saturates to INT8. The base revision leaves
+room for it as follows.
+
+* Code 4 is reserved and is flagged as a reserved code in the base revision.
+* CTRL bit 1 is reserved and reads zero. It becomes ``int4_enable``, which is
+  sampled at each tile's ``dma_sot`` beat.
+* The lane stage that the mode adds brings the ingress latency to 12 edges,
+  within the bound of 14.
+* About 8% more logic fits the same outline at about 47% utilization.
+* No port is added, and pins, pin order and outline stay as they are.
+
+The drop is a patch applied to a copy of the frozen RTL, and its flow reuses
+the base revision's floorplan, pins and grid.

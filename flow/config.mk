@@ -1,0 +1,92 @@
+# ==============================================================================
+# config.mk  ORFS settings of the wds block by stage
+# ==============================================================================
+
+WDS_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+WDS_FLOW  := $(WDS_ROOT)/flow
+WDS_BUILD ?= $(WDS_ROOT)/build/flow
+WDS_RTL   ?= $(WDS_ROOT)/rtl
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = wds
+export DESIGN_NICKNAME = wds
+export VERILOG_FILES   = $(sort $(wildcard $(WDS_RTL)/*.sv))
+export SDC_FILE        = $(WDS_ROOT)/constraints/func.sdc
+
+# The flow unsets SDC_FILE after synthesis; the clock tree hook reads this one.
+export WDS_SDC_FILE    = $(SDC_FILE)
+
+export NUM_CORES = 8
+export OR_SEED   = 7
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+WDS_MACROS = fakeregfile_128x64 fakeram_256x128
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(foreach macro,$(WDS_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(WDS_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis maps at the slow corner; repair sees both ends. The macros have a
+# typical view only, which serves at both.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# ABC maps for the core_clk period, the first -period in the constraints.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+WDS_FLOORPLAN = $(WDS_BUILD)/floorplan
+
+export DIE_AREA            = $(shell cat $(WDS_FLOORPLAN)/die_area.txt 2>/dev/null)
+export CORE_AREA           = $(shell cat $(WDS_FLOORPLAN)/core_area.txt 2>/dev/null)
+export PRE_FLOORPLAN_TCL   = $(WDS_FLOW)/hooks/pre_floorplan.tcl
+export FOOTPRINT_TCL       = $(WDS_FLOORPLAN)/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(WDS_FLOORPLAN)/macros.tcl
+export PDN_TCL             = $(WDS_FLOORPLAN)/grid.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.50
+export POST_GLOBAL_PLACE_TCL = $(WDS_FLOW)/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(WDS_FLOW)/hooks/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(WDS_FLOW)/hooks/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(WDS_FLOW)/hooks/pre_final_report.tcl

@@ -1,0 +1,21 @@
+// =============================================================================
+// wds_icg_model.sv  Simulation model of the kit clock-gate cell
+// =============================================================================
+
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  // Latch open while the clock is low
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
