@@ -95,16 +95,9 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # Resets
 # ------------------------------------------------------------------------------
 
-# An exception on an empty query would cover every path, so each must match.
-proc wds_objects {kind pattern} {
-  set found [get_$kind -hierarchical $pattern]
-  if {![llength $found]} { error "constraints: no $kind match $pattern" }
-  return $found
-}
-
-# Each reset pin is asynchronous and reaches only the first stages of its two
-# synchronizers, one in each domain. Its path is bounded by one core_clk
-# period in place of an input delay, and has no hold check.
+# Each reset pin is asynchronous. With test_mode low it reaches only the first
+# stages of its two synchronizers, one in each domain, so its path is bounded
+# by one core_clk period in place of an input delay and has no hold check.
 set reset_pins [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay 937 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
@@ -113,9 +106,16 @@ set_false_path -hold -from $reset_pins
 # Crossings between core_clk and cfg_clk
 # ------------------------------------------------------------------------------
 
-set first_stages   [wds_objects pins  *first_q*/D]
-set control_held   [wds_objects cells *control_held*]
-set status_held    [wds_objects cells *status_held*]
+# An exception on an empty query would cover every path, so each must match.
+proc wds_objects {kind pattern} {
+  set found [get_$kind -hierarchical $pattern]
+  if {![llength $found]} { error "constraints: no $kind match $pattern" }
+  return $found
+}
+
+set first_stages [wds_objects pins  *first_q*/D]
+set control_held [wds_objects cells *control_held*]
+set status_held  [wds_objects cells *status_held*]
 
 # A request or acknowledge toggle is caught by the first stage of a two-flop
 # synchronizer, whose second stage absorbs metastability. The wire to it is
@@ -126,15 +126,15 @@ set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
 set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $first_stages
 
-# The control word is held in cfg_clk registers from its request toggle until
-# the acknowledge returns, at least three core_clk cycles after the core loads
-# it on the synchronized request. One core_clk period bounds the skew between
-# the word's bits and the toggle; there is no hold relation.
+# The control word leaves with its request toggle and is held until the
+# acknowledge returns. The core loads it on the synchronized request, two
+# core_clk edges or more after the launch, so one core_clk period has every
+# bit settled by then; the word stays put through the load, so no hold check.
 set_max_delay 937 -ignore_clock_latency -from $control_held -to [get_clocks core_clk]
 set_false_path -hold -from $control_held -to [get_clocks core_clk]
 
-# The status snapshot is held in core_clk registers until its acknowledge
-# returns, at least three cfg_clk cycles after the cfg end loads it. It is
-# bounded and has no hold relation, as the control word.
+# The status snapshot leaves with its request toggle and is held until the
+# acknowledge returns; the cfg end loads it two cfg_clk edges or more later.
+# It gets the control word's bound, and no hold check, for the same reason.
 set_max_delay 937 -ignore_clock_latency -from $status_held -to [get_clocks cfg_clk]
 set_false_path -hold -from $status_held -to [get_clocks cfg_clk]

@@ -96,9 +96,9 @@ set first_stages [wds_objects pins  *first_q*/D]
 set control_held [wds_objects cells *control_held*]
 set status_held  [wds_objects cells *status_held*]
 
-# The crossings keep their functional bounds in test mode: the two trees are
-# built and balanced apart, so no hold relation between them is kept, and the
-# toggle synchronizers and held words need no more than one core_clk period.
+# The crossings keep their functional bounds. Capture pulses one clock at a
+# time, so nothing is launched and caught across them on the same pulse and
+# they need no hold check; the two clock trees are not balanced to each other.
 set_max_delay 937 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_stages
 set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
 set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages

@@ -72,7 +72,9 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.50
+# Just under the 50% that any region may hold: the corner's logic alone would
+# fill it beyond that, and the placer spreads the excess into the west arm.
+export PLACE_DENSITY         = 0.48
 export POST_GLOBAL_PLACE_TCL = $(WDS_FLOW)/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------

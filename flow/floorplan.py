@@ -44,9 +44,9 @@ ARM_END   = 2.16             # between the last column and the arm's open end
 
 # The south arm is as wide as its two columns; the corner, and with it the
 # west arm, takes the rest of the area that the utilization target gives,
-# from the standard-cell area of the scan netlist at the first synthesis
-# (93,992 cells, 12,172 of them scan flops).
-SCAN_CELL_AREA = 12170.9
+# from the standard-cell area of the scan netlist as synthesized (97,447
+# cells, 12,467 of them scan flops).
+SCAN_CELL_AREA = 12586.4
 
 
 def column_span():

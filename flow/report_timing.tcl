@@ -17,12 +17,14 @@ puts "wds timing: [file tail $::env(WDS_TIMING_ODB)]"
 # Setup, worst over both corners
 report_wns -max -digits 1
 report_tns -max -digits 1
+puts "wds timing: [sta::endpoint_violation_count max] setup endpoints violate"
 report_checks -path_delay max -scenes slow -group_path_count 12 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 1
 
 # Hold, before the clock tree
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+puts "wds timing: [sta::endpoint_violation_count min] hold endpoints violate"
 
 # Setup by clock pair
 foreach from {core_clk cfg_clk} {

@@ -174,10 +174,10 @@ module wds
 
   logic [CONTROL_BITS-1:0]       control;
   logic [HALVES-1:0]             half_released;
-  logic [3*BEAT_BITS-1:0]        window_data;
+  logic [5*BEAT_BITS-1:0]        ring_data;
   logic [127:0]                  issue_palette;
   logic [LANES-1:0]              issue_valid;
-  logic [LANES-1:0][9:0]         issue_position;
+  logic [LANES-1:0][10:0]        issue_position;
   logic [LANES-1:0][2:0]         issue_mode;
   logic [LANES-1:0][6:0]         issue_length;
   logic [LANES-1:0][5:0]         issue_block;
@@ -211,7 +211,7 @@ module wds
     .slot_last        (slot_last),
     .slot_beats       (slot_beats),
     .tile_done        (tile_done),
-    .window_data      (window_data),
+    .ring_data        (ring_data),
     .issue_palette    (issue_palette),
     .issue_valid      (issue_valid),
     .issue_position   (issue_position),
@@ -264,7 +264,7 @@ module wds
       .clk              (core_clk),
       .reset            (core_reset),
       .test_mode        (test_mode),
-      .window_data      (window_data),
+      .ring_data        (ring_data),
       .issue_valid      (issue_valid[c]),
       .issue_position   (issue_position[c]),
       .issue_mode       (issue_mode[c]),

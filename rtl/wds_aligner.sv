@@ -5,47 +5,48 @@
 module wds_aligner #(
   parameter int LANES = 4
 ) (
-  input  logic                  clk,
-  input  logic                  reset,
-  input  logic                  test_mode,
-  input  logic                  enable,
-  input  logic [1:0]            half_released,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   test_mode,
+  input  logic                   enable,
+  input  logic [1:0]             half_released,
 
-  input  logic                  payload_push,
-  input  logic [255:0]          payload_data,
-  output logic                  payload_ready,
+  input  logic                   payload_push,
+  input  logic [255:0]           payload_data,
+  output logic                   payload_ready,
 
-  output logic                  read_slot,
-  output logic [3:0]            read_group,
-  input  logic [39:0]           read_descriptors,
-  output logic                  palette_slot,
-  input  logic [127:0]          palette,
-  input  logic [1:0]            slot_complete,
-  input  logic [1:0]            slot_ended,
-  input  logic [1:0]            slot_last,
-  input  logic [1:0][5:0]       slot_beats,
-  output logic                  tile_done,
+  output logic                   read_slot,
+  output logic [3:0]             read_group,
+  input  logic [39:0]            read_descriptors,
+  output logic                   palette_slot,
+  input  logic [127:0]           palette,
+  input  logic [1:0]             slot_complete,
+  input  logic [1:0]             slot_ended,
+  input  logic [1:0]             slot_last,
+  input  logic [1:0][5:0]        slot_beats,
+  output logic                   tile_done,
 
-  output logic [767:0]          window_data,
-  output logic [127:0]          issue_palette,
-  output logic [LANES-1:0]      issue_valid,
-  output logic [LANES-1:0][9:0] issue_position,
-  output logic [LANES-1:0][2:0] issue_mode,
-  output logic [LANES-1:0][6:0] issue_length,
-  output logic [LANES-1:0][5:0] issue_block,
-  output logic [LANES-1:0][3:0] issue_slot,
-  output logic [LANES-1:0]      issue_half,
-  output logic [LANES-1:0]      issue_bad,
-  output logic [LANES-1:0]      issue_zero,
-  output logic [LANES-1:0]      issue_half_end,
-  output logic [LANES-1:0]      issue_tile_end,
+  output logic [1279:0]          ring_data,
+  output logic [127:0]           issue_palette,
+  output logic [LANES-1:0]       issue_valid,
+  output logic [LANES-1:0][10:0] issue_position,
+  output logic [LANES-1:0][2:0]  issue_mode,
+  output logic [LANES-1:0][6:0]  issue_length,
+  output logic [LANES-1:0][5:0]  issue_block,
+  output logic [LANES-1:0][3:0]  issue_slot,
+  output logic [LANES-1:0]       issue_half,
+  output logic [LANES-1:0]       issue_bad,
+  output logic [LANES-1:0]       issue_zero,
+  output logic [LANES-1:0]       issue_half_end,
+  output logic [LANES-1:0]       issue_tile_end,
 
-  output logic [6:0]            err_event,
-  output logic                  idle
+  output logic [6:0]             err_event,
+  output logic                   idle
 );
 
-  // A payload queue of 12 beats plus the five-beat ring holds the 15 to 16
-  // beats that a back-loaded tile followed by a front-loaded one needs.
+  // The payload queue and the ring together hold 17 beats: a back-loaded tile
+  // of 13 payload beats plus the START_LEAD beats of a front-loaded tile that
+  // follows it, with one beat to spare.
   localparam int QUEUE_DEPTH = 12;
   localparam int BANK_DEPTH  = QUEUE_DEPTH / 2;
   localparam int BANK_BITS   = $clog2(BANK_DEPTH);
@@ -122,10 +123,10 @@ module wds_aligner #(
   // The loop sees the first three valid beats of a five-entry ring. A popped
   // entry is refilled one edge after the pop at the earliest, while the first
   // extractor stage still samples it, so the pop itself moves only pointers.
+  // The extractors read the entries directly, at a ring entry and bit offset.
   logic [2:0]   ring_base;
   logic [2:0]   ring_tail;
   logic [2:0]   ring_count;
-  logic [2:0]   issue_base;
   logic [255:0] ring_entry [RING_DEPTH];
   logic         supply_one;
   logic         supply_two;
@@ -192,10 +193,8 @@ module wds_aligner #(
     assign ring_entry[e] = data;
   end
 
-  always_comb begin
-    for (int w = 0; w < 3; w++) begin
-      window_data[256*w +: 256] = ring_entry[ring_wrap(4'(issue_base) + 4'(w))];
-    end
+  for (genvar e = 0; e < RING_DEPTH; e++) begin : g_ring_out
+    assign ring_data[256*e +: 256] = ring_entry[e];
   end
 
   // ===========================================================================
@@ -218,9 +217,8 @@ module wds_aligner #(
 
   assign palette_slot = current_slot;
 
-  // Two-group prefetch, each group with its own length prefix. Loading
-  // depends only on registered occupancy; a refill taken by the loop moves
-  // the head alone.
+  // Two-group prefetch, each descriptor with its reach. Loading depends only
+  // on registered occupancy; a refill taken by the loop moves the head alone.
   logic       group_valid;
   logic [1:0] group_count;
   logic       group_head;
@@ -253,7 +251,7 @@ module wds_aligner #(
       if (group_load) begin
         group_tail  <= ~group_tail;
         fetch_reach <= fetch_prefix[3];
-        read_group <= read_group + 4'd1;
+        read_group  <= read_group + 4'd1;
         if (read_group == 4'd15) begin
           read_slot <= ~read_slot;
         end
@@ -264,7 +262,7 @@ module wds_aligner #(
   always_ff @(posedge clk) begin
     if (group_load) begin
       for (int i = 0; i < 4; i++) begin
-        group_descriptor[group_tail][i] <= read_descriptors[10*i +: 10];
+        group_descriptor[group_tail][i]  <= read_descriptors[10*i +: 10];
         group_entry_reach[group_tail][i] <= fetch_prefix[i];
       end
     end
@@ -341,6 +339,8 @@ module wds_aligner #(
   logic [1:0]            half_busy;
   logic                  tile_follows;
 
+  logic [5:0]            current_beats;
+  logic [5:0]            next_beats;
   logic [5:0]            tile_left;
   logic                  tile_ended;
   logic                  tile_visible;
@@ -359,8 +359,10 @@ module wds_aligner #(
   logic [SHIFTS-1:0]     select;
   logic                  trigger;
 
-  assign tile_left  = slot_beats[current_slot] - popped;
-  assign tile_ended = slot_ended[current_slot];
+  assign current_beats = slot_beats[current_slot];
+  assign next_beats    = slot_beats[~current_slot];
+  assign tile_left     = current_beats - popped;
+  assign tile_ended    = slot_ended[current_slot];
 
   // A tile that follows another tile starts only with START_LEAD of its beats
   // buffered, or all of them, so the stream runs that far ahead of the loop
@@ -376,8 +378,8 @@ module wds_aligner #(
 
   assign buffered           = 5'(ring_count) + 5'(queue_count) + 5'(payload_push);
   assign buffered_next_tile = buffered - tile_left[4:0];
-  assign lead_stay_beats    = (slot_beats[current_slot] < 6'(START_LEAD)) ? slot_beats[current_slot][3:0] : 4'(START_LEAD);
-  assign lead_next_beats    = (slot_beats[~current_slot] < 6'(START_LEAD)) ? slot_beats[~current_slot][3:0] : 4'(START_LEAD);
+  assign lead_stay_beats    = (current_beats < 6'(START_LEAD)) ? current_beats[3:0] : 4'(START_LEAD);
+  assign lead_next_beats    = (next_beats < 6'(START_LEAD)) ? next_beats[3:0] : 4'(START_LEAD);
   assign lead_stay          = ~tile_follows | tile_ended | (buffered >= 5'(lead_stay_beats));
   assign lead_next          = ~slot_complete[~current_slot] | slot_ended[~current_slot] | (buffered_next_tile >= 5'(lead_next_beats));
 
@@ -455,32 +457,29 @@ module wds_aligner #(
 
   always_comb begin
     logic [3:0] window_beats;
-    logic [5:0] next_beats;
     window_beats = ring_stock - tile_left[3:0];
-    next_beats   = slot_beats[~current_slot];
     if (next_beats < 6'(window_beats)) begin
       window_beats = next_beats[3:0];
     end
     avail_new_tile = beat_levels(window_beats);
   end
 
-  logic [SHIFTS-1:0] shift_tile_end;
-  logic [1:0]        shift_pop [SHIFTS];
-  logic [9:0]        shift_base [SHIFTS];
-  logic [9:0]        shift_reach_before [SHIFTS];
-  logic [2:0]        shift_avail [SHIFTS];
-  logic [2:0]        shift_ring_base [SHIFTS];
-  logic [2:0]        shift_ring_count [SHIFTS];
-  logic [5:0]        shift_popped [SHIFTS];
-  logic [LANES:0]    shift_room [SHIFTS];
-  logic [LANES-1:0]  shift_lane_select [SHIFTS];
-  logic [LANES-1:0]  shift_carry [SHIFTS];
+  logic [SHIFTS-1:0]     shift_tile_end;
+  logic [1:0]            shift_pop [SHIFTS];
+  logic [9:0]            shift_base [SHIFTS];
+  logic [9:0]            shift_reach_before [SHIFTS];
+  logic [2:0]            shift_avail [SHIFTS];
+  logic [2:0]            shift_ring_base [SHIFTS];
+  logic [2:0]            shift_ring_count [SHIFTS];
+  logic [5:0]            shift_popped [SHIFTS];
+  logic [LANES:0]        shift_room [SHIFTS];
+  logic [LANES-1:0]      shift_lane_select [SHIFTS];
+  logic [LANES-1:0]      shift_carry [SHIFTS];
   logic [LANES-1:0][1:0] shift_high [SHIFTS];
-  logic [1:0]        shift_group_count [SHIFTS];
-  logic              shift_group_head [SHIFTS];
+  logic [1:0]            shift_group_count [SHIFTS];
+  logic                  shift_group_head [SHIFTS];
 
   for (genvar k = 0; k < SHIFTS; k++) begin : g_shift_state
-    // Room counts the tile's blocks still to issue, up to LANES + 1
     if (k == 0) begin : g_stay
       assign shift_tile_end[k]    = 1'b0;
       assign shift_lane_select[k] = lane_select;
@@ -494,6 +493,7 @@ module wds_aligner #(
       assign shift_high[k][j]  = shift_base[k][9:8] + extended_reach[k+j][9:8];
     end
 
+    // Room flags the tile's blocks still to issue, up to LANES + 1
     for (genvar j = 0; j <= LANES; j++) begin : g_room
       assign shift_room[k][j] = shift_tile_end[k] | ((7'(block) + 7'(k + j)) < 7'd64);
     end
@@ -506,19 +506,24 @@ module wds_aligner #(
       assign shift_base[k]         = base;
       assign shift_reach_before[k] = reach_before;
     end else begin : g_move
+      logic [1:0] pop;
+      logic [9:0] moved_base;
+
       // A tile end restarts the window at offset 0, base = -(reach + 1)
       always_comb begin
-        shift_pop[k]  = edge_position[k][9:8];
-        shift_base[k] = base;
+        pop        = edge_position[k][9:8];
+        moved_base = {base[9:8] - edge_position[k][9:8], base[7:0]};
         if (shift_tile_end[k]) begin
-          shift_pop[k]  = tile_left[1:0];
-          shift_base[k] = ~reach[k-1];
+          pop        = tile_left[1:0];
+          moved_base = ~reach[k-1];
         end else if (zero_mode) begin
-          shift_pop[k] = 2'd0;
-        end else begin
-          shift_base[k][9:8] = base[9:8] - edge_position[k][9:8];
+          pop        = 2'd0;
+          moved_base = base;
         end
       end
+
+      assign shift_pop[k]          = pop;
+      assign shift_base[k]         = moved_base;
       assign shift_reach_before[k] = reach[k-1];
     end
 
@@ -532,25 +537,25 @@ module wds_aligner #(
   // Loop registers
   // ===========================================================================
 
-  logic [9:0] next_base;
-  logic [9:0] next_reach_before;
-  logic [2:0] next_avail;
-  logic [2:0] next_ring_base;
-  logic [2:0] next_ring_count;
-  logic [5:0] next_popped;
-  logic [5:0] next_block;
-  logic [3:0] next_descriptor_count;
-  logic [7:0] next_count_above;
-  logic [8:0] next_count_is;
-  logic [LANES:0]   next_room;
-  logic [LANES-1:0] next_lane_select;
-  logic [LANES-1:0] next_carry;
+  logic [9:0]            next_base;
+  logic [9:0]            next_reach_before;
+  logic [2:0]            next_avail;
+  logic [2:0]            next_ring_base;
+  logic [2:0]            next_ring_count;
+  logic [5:0]            next_popped;
+  logic [5:0]            next_block;
+  logic [3:0]            next_descriptor_count;
+  logic [7:0]            next_count_above;
+  logic [8:0]            next_count_is;
+  logic [LANES:0]        next_room;
+  logic [LANES-1:0]      next_lane_select;
+  logic [LANES-1:0]      next_carry;
   logic [LANES-1:0][1:0] next_high;
-  logic [1:0] next_group_count;
-  logic       next_group_head;
-  logic       tile_end;
-  logic [9:0] next_descriptor [8];
-  logic [9:0] next_reach [8];
+  logic [1:0]            next_group_count;
+  logic                  next_group_head;
+  logic                  tile_end;
+  logic [9:0]            next_descriptor [8];
+  logic [9:0]            next_reach [8];
 
   always_comb begin
     next_base             = '0;
@@ -621,7 +626,6 @@ module wds_aligner #(
       avail            <= '0;
       ring_base        <= '0;
       ring_count       <= '0;
-      issue_base       <= '0;
       popped           <= '0;
       block            <= '0;
       descriptor_count <= '0;
@@ -634,7 +638,6 @@ module wds_aligner #(
       avail            <= next_avail;
       ring_base        <= next_ring_base;
       ring_count       <= next_ring_count;
-      issue_base       <= ring_base;
       popped           <= next_popped;
       block            <= next_block;
       descriptor_count <= next_descriptor_count;
@@ -666,8 +669,10 @@ module wds_aligner #(
       ring_tail   <= '0;
       head_bank   <= 1'b0;
       tail_bank   <= 1'b0;
-      bank_head   <= '{default: '0};
-      bank_tail   <= '{default: '0};
+      for (int b = 0; b < 2; b++) begin
+        bank_head[b] <= '0;
+        bank_tail[b] <= '0;
+      end
     end else begin
       queue_count <= queue_next;
       queue_any   <= queue_next != '0;
@@ -725,8 +730,8 @@ module wds_aligner #(
   // Lane issue
   // ===========================================================================
 
-  logic [LANES-1:0]      reserved;
-  logic [LANES-1:0]      mismatch;
+  logic [LANES-1:0] reserved;
+  logic [LANES-1:0] mismatch;
 
   for (genvar j = 0; j < LANES; j++) begin : g_check
     logic [2:0] mode;
@@ -747,14 +752,14 @@ module wds_aligner #(
   logic [LANES-1:0]      routed_bad;
   logic [LANES-1:0]      routed_last;
 
-  always_comb begin
-    routed_ok         = '0;
-    routed_position   = '0;
-    routed_descriptor = '0;
-    routed_block      = '0;
-    routed_bad        = '0;
-    routed_last       = '0;
-    for (int c = 0; c < LANES; c++) begin
+  for (genvar c = 0; c < LANES; c++) begin : g_route
+    always_comb begin
+      routed_ok[c]         = 1'b0;
+      routed_position[c]   = '0;
+      routed_descriptor[c] = '0;
+      routed_block[c]      = '0;
+      routed_bad[c]        = 1'b0;
+      routed_last[c]       = 1'b0;
       for (int r = 0; r < LANES; r++) begin
         int j;
         j = (c + LANES - r) % LANES;
@@ -766,19 +771,9 @@ module wds_aligner #(
         routed_last[c]       = routed_last[c] | (lane_select[r] & last_block[j]);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_valid <= '0;
-    end else begin
-      issue_valid <= routed_ok;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < LANES; c++) begin
-      issue_position[c] <= routed_position[c];
+    always_ff @(posedge clk) begin
+      issue_position[c] <= {ring_wrap(4'(ring_base) + 4'(routed_position[c][9:8])), routed_position[c][7:0]};
       issue_mode[c]     <= routed_descriptor[c][2:0];
       issue_length[c]   <= routed_descriptor[c][9:3];
       issue_block[c]    <= routed_block[c];
@@ -791,8 +786,17 @@ module wds_aligner #(
     end
   end
 
-  // Each lane copies the palette when its first block of the tile arrives,
-  // which is never later than 13 cycles after the tile's first issue.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= '0;
+    end else begin
+      issue_valid <= routed_ok;
+    end
+  end
+
+  // The palette follows the current tile until its first group issues and is
+  // then held for at least 16 cycles, until the next tile's first group. Each
+  // lane copies it three edges after its own first block of the tile.
   logic palette_clk;
 
   wds_clock_gate u_palette_gate (

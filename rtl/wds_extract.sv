@@ -3,56 +3,63 @@
 // =============================================================================
 
 module wds_extract (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         test_mode,
+  input  logic          clk,
+  input  logic          reset,
+  input  logic          test_mode,
 
-  input  logic [767:0] window_data,
-  input  logic         issue_valid,
-  input  logic [9:0]   issue_position,
-  input  logic [2:0]   issue_mode,
-  input  logic [6:0]   issue_length,
-  input  logic [5:0]   issue_block,
-  input  logic [3:0]   issue_slot,
-  input  logic         issue_half,
-  input  logic         issue_bad,
-  input  logic         issue_zero,
-  input  logic         issue_half_end,
-  input  logic         issue_tile_end,
+  input  logic [1279:0] ring_data,
+  input  logic          issue_valid,
+  input  logic [10:0]   issue_position,
+  input  logic [2:0]    issue_mode,
+  input  logic [6:0]    issue_length,
+  input  logic [5:0]    issue_block,
+  input  logic [3:0]    issue_slot,
+  input  logic          issue_half,
+  input  logic          issue_bad,
+  input  logic          issue_zero,
+  input  logic          issue_half_end,
+  input  logic          issue_tile_end,
 
-  output logic         extract_valid,
-  output logic [127:0] extract_bits,
-  output logic [2:0]   extract_mode,
-  output logic [6:0]   extract_length,
-  output logic [5:0]   extract_block,
-  output logic [3:0]   extract_slot,
-  output logic         extract_half,
-  output logic         extract_bad,
-  output logic         extract_zero,
-  output logic         extract_half_end,
-  output logic         extract_tile_end,
+  output logic          extract_valid,
+  output logic [127:0]  extract_bits,
+  output logic [2:0]    extract_mode,
+  output logic [6:0]    extract_length,
+  output logic [5:0]    extract_block,
+  output logic [3:0]    extract_slot,
+  output logic          extract_half,
+  output logic          extract_bad,
+  output logic          extract_zero,
+  output logic          extract_half_end,
+  output logic          extract_tile_end,
 
-  output logic         idle
+  output logic          idle
 );
 
   // ===========================================================================
   // Coarse shift, 16-bit steps
   // ===========================================================================
 
-  logic [894:0] padded;
+  logic [2:0]   first_entry;
+  logic [2:0]   next_entry;
   logic [382:0] beat_shift;
   logic [190:0] quarter_shift;
   logic [142:0] coarse;
 
-  assign padded = {127'b0, window_data};
+  // A block starts at bit issue_position[7:0] of ring entry
+  // issue_position[10:8] and reaches at most into the next entry.
+  assign first_entry = issue_position[10:8];
+  assign next_entry  = (first_entry == 3'd4) ? 3'd0 : first_entry + 3'd1;
 
-  // Positions never reach 768, so the fourth beat step is left to the third
   always_comb begin
-    case (issue_position[9:8])
-      2'd0:    beat_shift = padded[382:0];
-      2'd1:    beat_shift = padded[638:256];
-      default: beat_shift = padded[894:512];
-    endcase
+    beat_shift = '0;
+    for (int e = 0; e < 5; e++) begin
+      if (first_entry == 3'(e)) begin
+        beat_shift[255:0] = ring_data[256*e +: 256];
+      end
+      if (next_entry == 3'(e)) begin
+        beat_shift[382:256] = ring_data[256*e +: 127];
+      end
+    end
   end
 
   always_comb begin

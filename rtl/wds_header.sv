@@ -48,10 +48,11 @@ module wds_header (
   logic        next_slot;
   logic        release_slot;
   logic [1:0]  slot_full;
-  logic [12:0] length_sum;
-  logic [2:0]  straddle_bits;
+  logic        count_pending;
   logic [5:0]  needed;
   logic [5:0]  received;
+
+  logic [255:0] store_beat [2][3];
 
   logic        receive_slot;
   logic        tile_start;
@@ -95,38 +96,43 @@ module wds_header (
   // Payload size from the length fields
   // ===========================================================================
 
-  // Descriptor 25 straddles beats 0 and 1; its three low length bits are kept
-  // from beat 0 so that every sum is taken from the beat on the port.
-  logic [11:0] first_sum;
-  logic [11:0] second_sum;
-  logic [10:0] third_sum;
-  logic [13:0] payload_bits;
-  logic [5:0]  needed_beats;
+  // The length fields are summed in five registered parts of at most 14
+  // fields each, two for each of the first two header beats and one for the
+  // third, so that no adder tree behind the port is wider than that. Descriptor 25 straddles beats 0
+  // and 1 and is added as its low three and high four bits.
+  logic [10:0] part_sum [5];
+  logic [10:0] part [5];
 
   always_comb begin
-    first_sum = '0;
-    for (int i = 0; i <= 24; i++) begin
-      first_sum = first_sum + 12'(beat_data[10*i+3 +: 7]);
+    for (int p = 0; p < 5; p++) begin
+      part_sum[p] = '0;
     end
-  end
-
-  always_comb begin
-    second_sum = 12'({beat_data[3:0], straddle_bits});
-    for (int i = 26; i <= 50; i++) begin
-      second_sum = second_sum + 12'(beat_data[10*i-253 +: 7]);
+    for (int i = 0; i <= 12; i++) begin
+      part_sum[0] = part_sum[0] + 11'(beat_data[10*i+3 +: 7]);
     end
-  end
-
-  always_comb begin
-    third_sum = '0;
+    part_sum[1] = 11'(beat_data[255:253]);
+    for (int i = 13; i <= 24; i++) begin
+      part_sum[1] = part_sum[1] + 11'(beat_data[10*i+3 +: 7]);
+    end
+    part_sum[2] = 11'({beat_data[3:0], 3'b000});
+    for (int i = 26; i <= 38; i++) begin
+      part_sum[2] = part_sum[2] + 11'(beat_data[10*i-253 +: 7]);
+    end
+    for (int i = 39; i <= 50; i++) begin
+      part_sum[3] = part_sum[3] + 11'(beat_data[10*i-253 +: 7]);
+    end
     for (int i = 51; i <= 63; i++) begin
-      third_sum = third_sum + 11'(beat_data[10*i-509 +: 7]);
+      part_sum[4] = part_sum[4] + 11'(beat_data[10*i-509 +: 7]);
     end
   end
 
-  // Each stated length is the field plus one, so 64 is added before rounding up
-  assign payload_bits = 14'(length_sum) + 14'(third_sum) + 14'd319;
-  assign needed_beats = 6'(payload_bits >> 8);
+  // The beat count is formed from the parts on the cycle after the third
+  // header beat, when the slot is marked complete. Each stated length is the
+  // field plus one, so 64 is added before rounding up.
+  logic [13:0] payload_bits;
+
+  assign payload_bits = 14'(part[0]) + 14'(part[1]) + 14'(part[2]) + 14'(part[3]) + 14'(part[4]) + 14'd319;
+  assign needed       = 6'(payload_bits >> 8);
 
   // ===========================================================================
   // Parser state
@@ -137,45 +143,54 @@ module wds_header (
       phase         <= EXPECT_HEADER0;
       next_slot     <= 1'b0;
       release_slot  <= 1'b0;
-      length_sum    <= '0;
-      straddle_bits <= '0;
-      needed        <= '0;
+      count_pending <= 1'b0;
       received      <= '0;
     end else begin
       if (tile_done) begin
         release_slot <= ~release_slot;
       end
 
+      count_pending <= take_header2 & ~beat_eot;
+
       if (take & tile_start) begin
-        next_slot     <= ~next_slot;
-        length_sum    <= 13'(first_sum);
-        straddle_bits <= beat_data[255:253];
-        phase         <= beat_eot ? EXPECT_HEADER0 : EXPECT_HEADER1;
+        next_slot <= ~next_slot;
+        phase     <= EXPECT_HEADER1;
       end
 
       if (take_header1) begin
-        length_sum <= length_sum + 13'(second_sum);
-        phase      <= beat_eot ? EXPECT_HEADER0 : EXPECT_HEADER2;
+        phase <= EXPECT_HEADER2;
       end
 
       if (take_header2) begin
-        needed   <= needed_beats;
         received <= '0;
-        phase    <= beat_eot ? EXPECT_HEADER0 : EXPECT_PAYLOAD;
+        phase    <= EXPECT_PAYLOAD;
       end
 
       if (take_payload) begin
         received <= received_next;
-        if (beat_eot) begin
-          phase <= EXPECT_HEADER0;
-        end else if (payload_complete) begin
+        if (payload_complete) begin
           phase <= EXPECT_EOT;
         end
       end
 
-      if (take_drop & beat_eot) begin
+      // dma_eot ends the tile on any beat
+      if (take & beat_eot) begin
         phase <= EXPECT_HEADER0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take & tile_start) begin
+      part[0] <= part_sum[0];
+      part[1] <= part_sum[1];
+    end
+    if (take_header1) begin
+      part[2] <= part_sum[2];
+      part[3] <= part_sum[3];
+    end
+    if (take_header2) begin
+      part[4] <= part_sum[4];
     end
   end
 
@@ -222,7 +237,13 @@ module wds_header (
           slot_beats[s]    <= '0;
         end
 
+        // A cut or early end in the cycle after the header overrides the count
         if (receive_slot == 1'(s)) begin
+          if (count_pending) begin
+            slot_complete[s] <= 1'b1;
+            slot_beats[s]    <= needed;
+          end
+
           if (cut_in_header) begin
             slot_complete[s] <= 1'b1;
             slot_beats[s]    <= '0;
@@ -239,11 +260,6 @@ module wds_header (
           if (cut_in_drop) begin
             slot_ended[s] <= 1'b1;
             slot_last[s]  <= 1'b0;
-          end
-
-          if (take_header2) begin
-            slot_complete[s] <= 1'b1;
-            slot_beats[s]    <= needed_beats;
           end
 
           if (end_in_header) begin
@@ -268,7 +284,6 @@ module wds_header (
   // Header store
   // ===========================================================================
 
-  logic [255:0] store_beat [2][3];
   logic [767:0] store_slot [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_slot

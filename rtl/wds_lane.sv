@@ -39,18 +39,13 @@ module wds_lane #(
   localparam int MAX_PAIRS = 10;
   localparam int MAX_VALUES = 14;
 
-  // Value fields start on nibble boundaries. Weight w can only take the dense
-  // byte w, a zero-run value of pair p <= w or a bitmap value of rank <= w.
-  function automatic logic source_allowed(input int weight, input int nibble);
-    source_allowed = nibble == 2 * weight;
-    for (int p = 0; p < MAX_PAIRS; p++) begin
-      if ((p <= weight) && (nibble == 3 * p + 2)) begin
-        source_allowed = 1'b1;
-      end
-    end
+  // A weight other than a zero-run one reads byte w (dense) or byte rank + 2
+  // (bitmap), and that rank is at most min(w, 13).
+  function automatic logic byte_allowed(input int weight, input int index);
+    byte_allowed = index == weight;
     for (int i = 0; i < MAX_VALUES; i++) begin
-      if ((i <= weight) && (nibble == 2 * i + 4)) begin
-        source_allowed = 1'b1;
+      if ((i <= weight) && (index == i + 2)) begin
+        byte_allowed = 1'b1;
       end
     end
   endfunction
@@ -60,10 +55,18 @@ module wds_lane #(
   // ===========================================================================
 
   // reach[p] is the position after pair p, saturated at 31 so that anything
-  // past weight 15 stays past it.
-  logic [3:0] pair_count;
-  logic [4:0] reach [MAX_PAIRS];
-  logic [4:0] stride [5][MAX_PAIRS];
+  // past weight 15 stays past it. Three prefix levels run here; the fourth
+  // only adds pairs 0 and 1 into pairs 8 and 9 and runs in the second stage.
+  function automatic logic [4:0] saturated_sum(input logic [4:0] first, input logic [4:0] second);
+    logic [5:0] total;
+    total         = 6'(first) + 6'(second);
+    saturated_sum = total[5] ? 5'd31 : total[4:0];
+  endfunction
+
+  logic [3:0]           pair_count;
+  logic [MAX_PAIRS-1:0][4:0] reach;
+  logic [4:0]           stride [4][MAX_PAIRS];
+  logic [MAX_PAIRS-1:0] pair_active;
 
   assign pair_count = extract_bits[3:0];
 
@@ -71,31 +74,17 @@ module wds_lane #(
     for (int p = 0; p < MAX_PAIRS; p++) begin
       stride[0][p] = 5'(extract_bits[4+12*p +: 4]) + 5'd1;
     end
-    for (int level = 0; level < 4; level++) begin
+    for (int level = 0; level < 3; level++) begin
       for (int p = 0; p < MAX_PAIRS; p++) begin
-        logic [5:0] total;
-        total = 6'(stride[level][p]);
+        stride[level+1][p] = stride[level][p];
         if (p >= (1 << level)) begin
-          total = total + 6'(stride[level][p - (1 << level)]);
+          stride[level+1][p] = saturated_sum(stride[level][p], stride[level][p - (1 << level)]);
         end
-        stride[level+1][p] = total[5] ? 5'd31 : total[4:0];
       end
     end
     for (int p = 0; p < MAX_PAIRS; p++) begin
-      reach[p] = stride[4][p];
-    end
-  end
-
-  logic [MAX_PAIRS-1:0] pair_active;
-  logic                 run_overflow;
-
-  always_comb begin
-    run_overflow = 1'b0;
-    for (int p = 0; p < MAX_PAIRS; p++) begin
+      reach[p]       = stride[3][p];
       pair_active[p] = 4'(p) < pair_count;
-      if (pair_active[p] && (reach[p] > 5'd16)) begin
-        run_overflow = 1'b1;
-      end
     end
   end
 
@@ -103,7 +92,9 @@ module wds_lane #(
   // Bitmap ranks
   // ===========================================================================
 
+  // Inclusive prefix counts by a four-level prefix network
   logic [15:0] bitmap;
+  logic [4:0]  count_level [5][16];
   logic [3:0]  rank [16];
   logic [4:0]  value_count;
 
@@ -111,42 +102,32 @@ module wds_lane #(
 
   always_comb begin
     for (int w = 0; w < 16; w++) begin
-      rank[w] = '0;
-      for (int i = 0; i < w; i++) begin
-        rank[w] = rank[w] + 4'(bitmap[i]);
-      end
+      count_level[0][w] = 5'(bitmap[w]);
     end
-    value_count = 5'(rank[15]) + 5'(bitmap[15]);
-  end
-
-  // ===========================================================================
-  // Source selection
-  // ===========================================================================
-
-  logic [4:0] source [16];
-
-  for (genvar w = 0; w < 16; w++) begin : g_select
-    logic [4:0] run_source;
-    logic       run_hit;
-
-    always_comb begin
-      run_source = '0;
-      run_hit    = 1'b0;
-      for (int p = 0; p <= w && p < MAX_PAIRS; p++) begin
-        if (pair_active[p] && (reach[p] == 5'(w + 1))) begin
-          run_source = run_source | 5'(3 * p + 2);
-          run_hit    = 1'b1;
+    for (int level = 0; level < 4; level++) begin
+      for (int w = 0; w < 16; w++) begin
+        count_level[level+1][w] = count_level[level][w];
+        if (w >= (1 << level)) begin
+          count_level[level+1][w] = count_level[level][w] + count_level[level][w - (1 << level)];
         end
       end
     end
+    rank[0] = '0;
+    for (int w = 1; w < 16; w++) begin
+      rank[w] = count_level[4][w-1][3:0];
+    end
+    value_count = count_level[4][15];
+  end
 
-    // Source 31 matches no candidate and reads as a zero weight
-    always_comb begin
-      case (extract_mode)
-        3'd1:    source[w] = run_hit ? run_source : 5'd31;
-        3'd2:    source[w] = bitmap[w] ? 5'(2 * rank[w] + 4) : 5'd31;
-        default: source[w] = 5'(2 * w);
-      endcase
+  // Source byte per weight; 31 matches no byte and reads as a zero weight
+  logic [15:0][4:0] source;
+
+  always_comb begin
+    for (int w = 0; w < 16; w++) begin
+      source[w] = 5'(w);
+      if (extract_mode == 3'd2) begin
+        source[w] = bitmap[w] ? 5'(rank[w]) + 5'd2 : 5'd31;
+      end
     end
   end
 
@@ -154,36 +135,51 @@ module wds_lane #(
   // Length checks
   // ===========================================================================
 
-  logic run_length_ok;
-  logic bitmap_length_ok;
-  logic length_error;
-  logic overflow_error;
-  logic block_bad;
+  // The stated length arrives early, so the pair and value counts it implies
+  // are decoded from it and only an equality waits for the block bits.
+  logic       run_length_valid;
+  logic [3:0] run_length_pairs;
+  logic       run_length_ok;
+  logic       bitmap_length_ok;
+  logic       length_error;
 
-  assign run_length_ok    = (pair_count <= 4'd10) & (extract_length == 7'(3 + 12 * pair_count));
-  assign bitmap_length_ok = (value_count <= 5'd14) & (extract_length == 7'(15 + 8 * value_count));
+  always_comb begin
+    run_length_valid = 1'b0;
+    run_length_pairs = '0;
+    for (int n = 0; n <= MAX_PAIRS; n++) begin
+      if (extract_length == 7'(3 + 12 * n)) begin
+        run_length_valid = 1'b1;
+        run_length_pairs = 4'(n);
+      end
+    end
+  end
+
+  assign run_length_ok    = run_length_valid & (pair_count == run_length_pairs);
+  assign bitmap_length_ok = (extract_length[2:0] == 3'b111) & (extract_length[6:3] != 4'd0) & (value_count == 5'(extract_length[6:3] - 4'd1));
   assign length_error     = ((extract_mode == 3'd1) & ~run_length_ok) | ((extract_mode == 3'd2) & ~bitmap_length_ok);
-  assign overflow_error   = (extract_mode == 3'd1) & run_overflow;
-  assign block_bad        = ~extract_zero & (extract_bad | length_error | overflow_error);
 
   // ===========================================================================
   // Select register
   // ===========================================================================
 
-  logic         select_valid;
-  logic         select_clk;
-  logic         palette_clk;
-  logic [127:0] select_bits;
-  logic [4:0]   select_source [16];
-  logic         select_palette;
-  logic [5:0]   select_block;
-  logic [3:0]   select_slot;
-  logic         select_half;
-  logic         select_bad;
-  logic         select_zero;
-  logic         select_half_end;
-  logic         select_tile_end;
-  logic [127:0] palette_copy;
+  logic                 select_valid;
+  logic                 select_clk;
+  logic                 palette_clk;
+  logic [127:0]         select_bits;
+  logic [15:0][4:0]     select_source;
+  logic [MAX_PAIRS-1:0][4:0] select_reach;
+  logic [MAX_PAIRS-1:0] select_active;
+  logic                 select_run;
+  logic                 select_palette;
+  logic [5:0]           select_block;
+  logic [3:0]           select_slot;
+  logic                 select_half;
+  logic                 select_bad;
+  logic                 select_zero;
+  logic                 select_half_end;
+  logic                 select_tile_end;
+  logic [127:0]         palette_copy;
+  logic                 run_overflow;
 
   wds_clock_gate u_select_gate (
     .clk         (clk),
@@ -205,18 +201,21 @@ module wds_lane #(
       err_event    <= '0;
     end else begin
       select_valid <= extract_valid;
-      err_event    <= {4'b0000, extract_valid & ~extract_zero & overflow_error, extract_valid & ~extract_zero & length_error, 1'b0};
+      err_event    <= {4'b0000, select_valid & ~select_zero & run_overflow, extract_valid & ~extract_zero & length_error, 1'b0};
     end
   end
 
   always_ff @(posedge select_clk) begin
     select_bits     <= extract_bits;
     select_source   <= source;
+    select_reach    <= reach;
+    select_active   <= pair_active;
+    select_run      <= extract_mode == 3'd1;
     select_palette  <= extract_mode == 3'd3;
     select_block    <= extract_block;
     select_slot     <= extract_slot;
     select_half     <= extract_half;
-    select_bad      <= block_bad;
+    select_bad      <= ~extract_zero & (extract_bad | length_error);
     select_zero     <= extract_zero;
     select_half_end <= extract_half_end;
     select_tile_end <= extract_tile_end;
@@ -227,26 +226,65 @@ module wds_lane #(
   end
 
   // ===========================================================================
-  // Expansion crossbar and palette lookup
+  // Expansion crossbars and palette lookup
   // ===========================================================================
 
+  logic [4:0] position_end [MAX_PAIRS];
+
+  always_comb begin
+    for (int p = 0; p < MAX_PAIRS; p++) begin
+      position_end[p] = select_reach[p];
+      if (p >= 8) begin
+        position_end[p] = saturated_sum(select_reach[p], select_reach[p-8]);
+      end
+    end
+  end
+
+  always_comb begin
+    run_overflow = 1'b0;
+    for (int p = 0; p < MAX_PAIRS; p++) begin
+      if (select_run && select_active[p] && (position_end[p] > 5'd16)) begin
+        run_overflow = 1'b1;
+      end
+    end
+  end
+
+  // Pair p lands on weight reach[p] - 1, and never below weight p
   logic [127:0] expanded;
 
   for (genvar w = 0; w < 16; w++) begin : g_weight
-    logic [7:0] field;
+    logic [7:0] run_field;
+    logic [7:0] byte_field;
     logic [7:0] lookup;
 
     always_comb begin
-      field = '0;
-      for (int n = 0; n < 31; n++) begin
-        if (source_allowed(w, n) && (select_source[w] == 5'(n))) begin
-          field = field | select_bits[4*n +: 8];
+      run_field = '0;
+      for (int p = 0; p < MAX_PAIRS; p++) begin
+        if ((p <= w) && select_active[p] && (position_end[p] == 5'(w + 1))) begin
+          run_field = run_field | select_bits[12*p+8 +: 8];
         end
       end
     end
 
-    assign lookup               = palette_copy[8*select_bits[4*w +: 4] +: 8];
-    assign expanded[8*w +: 8] = select_palette ? lookup : field;
+    always_comb begin
+      byte_field = '0;
+      for (int b = 0; b < 16; b++) begin
+        if (byte_allowed(w, b) && (select_source[w] == 5'(b))) begin
+          byte_field = byte_field | select_bits[8*b +: 8];
+        end
+      end
+    end
+
+    assign lookup = palette_copy[8*select_bits[4*w +: 4] +: 8];
+
+    always_comb begin
+      expanded[8*w +: 8] = byte_field;
+      if (select_palette) begin
+        expanded[8*w +: 8] = lookup;
+      end else if (select_run) begin
+        expanded[8*w +: 8] = run_field;
+      end
+    end
   end
 
   // ===========================================================================
@@ -275,7 +313,7 @@ module wds_lane #(
     lane_block    <= select_block;
     lane_slot     <= select_slot;
     lane_half     <= select_half;
-    lane_bad      <= select_bad;
+    lane_bad      <= select_bad | (~select_zero & run_overflow);
     lane_zero     <= select_zero;
     lane_half_end <= select_half_end;
     lane_tile_end <= select_tile_end;

@@ -6,7 +6,7 @@
 
 import pya
 
-BIN = 2.0                    # um, side of a density bin
+BIN = 5.0                    # um, side of a density bin
 SHADES = [(0.20, 0xdce6f5), (0.35, 0xa9c1e8), (0.50, 0x5b86cf), (0.65, 0xf0a040), (9.99, 0xd02020)]
 
 options = pya.LoadLayoutOptions()
@@ -60,7 +60,7 @@ points = [pya.DPoint(numbers[index], numbers[index + 1]) for index in range(0, l
 top.shapes(die).insert(pya.DPath(points + points[:1], 0.6))
 view.add_missing_layers()
 
-colours = {"MACRO": 0xe08020, "M4.PIN": 0x000000, "M5.PIN": 0x000000, "DIE": 0x000000}
+colours = {"MACRO": 0x707070, "M4.PIN": 0x000000, "M5.PIN": 0x000000, "DIE": 0x000000}
 colours.update({f"DENSITY{index}": colour for index, (_, colour) in enumerate(SHADES)})
 for properties in view.each_layer():
     name = layout.get_info(properties.layer_index()).name

@@ -43,8 +43,10 @@ module wds_tb;
   localparam int          FLAG_RESTART     = 4;
   localparam int          FLAG_END         = 7;
 
-  localparam int          STATUS_IDLE      = 2;
-  localparam int          STATUS_DELIVERED = 3;
+  localparam logic [31:0] STATUS_OWNED     = 32'h0000_0003;
+  localparam logic [31:0] STATUS_IDLE      = 32'h0000_0004;
+  localparam logic [31:0] STATUS_DELIVERED = 32'h0000_0008;
+  localparam logic [31:0] STATUS_QUIET     = STATUS_IDLE | STATUS_DELIVERED;
 
   // ===========================================================================
   // Ports
@@ -950,7 +952,7 @@ module wds_tb;
 
   task automatic wait_idle(input string what);
     wait_checked(released_segment);
-    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_000C, 64, {what, ": STATUS idle"});
+    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_QUIET, 64, {what, ": STATUS idle"});
   endtask
 
   task automatic expect_tiles(input string what);
@@ -1036,7 +1038,7 @@ module wds_tb;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     wait_credits(CREDITS);
-    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0000_000C, 32, "after reset: STATUS");
+    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_QUIET, 32, "after reset: STATUS");
   endtask
 
   // Sustained workload and fill rate
@@ -1077,7 +1079,7 @@ module wds_tb;
     ready_delay_max = 3;
     release_delay_max = 4;
     initial_reset();
-    for (int s = 0; s + 2 < segment_count; s += 2) begin
+    for (int s = 0; s + 3 < segment_count; s += 2) begin
       release_through(s);
       wait_sent();
       core_wait(48);
@@ -1090,8 +1092,12 @@ module wds_tb;
       wait_checked(s + 1);
     end
 
-    // Window running dry between beats
+    // Window running dry between beats, then decode stalls with the FIFO near empty
     dma_gap_percent = 70;
+    release_through(segment_count - 2);
+    wait_checked(segment_count - 2);
+    dma_gap_percent = 65;
+    void'($value$plusargs("gap=%d", dma_gap_percent));
     release_through(segment_count - 1);
     wait_checked(segment_count - 1);
     core_wait(16);
@@ -1170,7 +1176,7 @@ module wds_tb;
     if (credits != 0) fail("credits returned while both halves are full");
     if (cyc - last_credit_cyc < 150) fail("credit returned while decode is stalled");
     if (handovers != 2) fail($sformatf("%0d handovers before release, expected 2", handovers));
-    reg_poll(ADDR_STATUS, 32'h0000_0007, 32'h0, 8, "blocked: STATUS");
+    reg_poll(ADDR_STATUS, STATUS_OWNED | STATUS_IDLE, 32'h0, 8, "blocked: STATUS");
     ready_mode = READY_DELAYED;
     ready_delay_max = 8;
     wait_checked(0);
@@ -1195,10 +1201,10 @@ module wds_tb;
     wait (credits == 0);
     core_wait(300);
     if (cyc - last_credit_cyc < 250) fail("credit returned while both halves are owned");
-    reg_poll(ADDR_STATUS, 32'h0000_0007, 32'h0000_0003, 8, "both halves owned: STATUS");
+    reg_poll(ADDR_STATUS, STATUS_OWNED | STATUS_IDLE, STATUS_OWNED, 8, "both halves owned: STATUS");
     seq_hold = 1'b0;
     wait (owned[0] != owned[1]);
-    reg_poll(ADDR_STATUS, 32'h0000_0003, {30'h0, owned[1], owned[0]}, 8, "one half owned: STATUS");
+    reg_poll(ADDR_STATUS, STATUS_OWNED, {30'h0, owned[1], owned[0]}, 8, "one half owned: STATUS");
     ready_delay_max = 60;
     release_delay_max = 40;
     core_wait(1500);
@@ -1225,7 +1231,7 @@ module wds_tb;
     // Reset values and aliases of the low address bits
     for (int a = 0; a < 4; a++) reg_expect(ADDR_ID | 12'(a), ID_VALUE, "ID");
     reg_expect(ADDR_CTRL, 32'h1, "CTRL reset value");
-    reg_expect(ADDR_STATUS | 12'h3, 32'hC, "STATUS");
+    reg_expect(ADDR_STATUS | 12'h3, STATUS_QUIET, "STATUS");
     reg_expect(ADDR_ERROR | 12'h1, 32'h0, "ERROR reset value");
     reg_expect(ADDR_TILES | 12'h2, 32'h0, "TILES reset value");
 
@@ -1250,7 +1256,7 @@ module wds_tb;
     reg_expect(ADDR_CTRL, 32'h1, "CTRL after unmapped writes");
     reg_expect(ADDR_ERROR, {25'h0, seg_errors[0]}, "ERROR after unmapped writes");
     expect_tiles("after writes to TILES");
-    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, 32'hC, 8, "STATUS after writes");
+    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_QUIET, 8, "STATUS after writes");
 
     // Error flags clear on a one
     reg_write(ADDR_ERROR, {25'h0, ~seg_errors[0]});
@@ -1270,7 +1276,7 @@ module wds_tb;
     wait_sent();
     core_wait(400);
     if (handovers != handovers_before) fail("half handed over while CTRL.enable is 0");
-    reg_poll(ADDR_STATUS, 32'h0000_0004, 32'h0, 4, "disabled: STATUS idle");
+    reg_poll(ADDR_STATUS, STATUS_IDLE, 32'h0, 4, "disabled: STATUS idle");
     reg_write(ADDR_CTRL, 32'h1);
     wait_checked(1);
     expect_tiles("after enable");
@@ -1404,7 +1410,7 @@ module wds_tb;
     cfg_reset_pulse(RESET_MIN_NS + real'($urandom_range(15)));
     check_first_access("cfg reset in traffic");
     reg_expect(ADDR_ERROR, 32'h0, "ERROR after cfg reset");
-    reg_poll(ADDR_STATUS, 32'h8, 32'h8, 16, "control word delivered");
+    reg_poll(ADDR_STATUS, STATUS_DELIVERED, STATUS_DELIVERED, 16, "control word delivered");
 
     // Mid-crossing: a disabling write is lost with the reset
     core_wait($urandom_range(100, 300));
