@@ -12,6 +12,7 @@ JOBS    ?= 8
 all: flow-final
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
 # Reference model and vectors

@@ -2,8 +2,8 @@
 # post_cts.tcl  Macro clocks on the register tree, budgets, repair
 # ==============================================================================
 
-# Each macro clock pin joins the nearest leaf net of its clock's tree that
-# clocks registers directly, not through a clock gate.
+# Each macro clock pin joins the leaf net of its clock's tree, one that clocks
+# registers directly and not through a clock gate, with a pin nearest to it.
 set block [ord::get_db_block]
 
 proc wds_leaf_nets {root} {
@@ -44,14 +44,13 @@ foreach entry $::wds_macro_clocks {
   set best_distance 1e18
   foreach net $leaves {
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
       lassign [[$iterm getInst] getLocation] bx by
       set distance [expr {abs($bx - $px) + abs($by - $py)}]
       if {$distance < $best_distance} { set best $net; set best_distance $distance }
     }
   }
   [$inst findITerm $pin_name] connect $best
-  puts "post_cts: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its driver"
+  puts "post_cts: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest pin"
 }
 
 # Port delays count from the registers' mean clock arrival, which exists only
