@@ -15,6 +15,11 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# A fresh checkout dates every file now. Files whose content matches the last
+# build get an old date back before make reads any date, so that only changed
+# inputs rebuild a stage.
+FLOW_STAMPS := $(shell python3 scripts/stamps.py restore >&2)
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
@@ -53,6 +58,7 @@ flow-global-place: flow-floorplan
 
 flow-place: flow-floorplan
 	$(ORFS) place
+	python3 scripts/stamps.py record
 
 flow-cts: flow-place
 	$(ORFS) cts
@@ -62,6 +68,7 @@ flow-route: flow-cts
 
 flow-final: flow-route
 	$(ORFS) finish
+	python3 scripts/stamps.py record
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
