@@ -228,6 +228,8 @@ module wds_aligner #(
   logic [9:0] group_reach [4];
   logic [9:0] fetch_prefix [4];
   logic       group_load;
+  logic       group_slot;
+  logic [3:0] group_index;
 
   always_comb begin
     logic [9:0] total;
@@ -238,26 +240,29 @@ module wds_aligner #(
     end
   end
 
-  assign group_load  = slot_complete[read_slot] & (group_count != 2'd2);
+  assign group_load  = slot_complete[group_slot] & (group_count != 2'd2);
   assign group_valid = group_count != 2'd0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       group_tail  <= 1'b0;
       fetch_reach <= '0;
-      read_slot   <= 1'b0;
-      read_group  <= '0;
+      group_slot  <= 1'b0;
+      group_index <= '0;
     end else begin
       if (group_load) begin
         group_tail  <= ~group_tail;
         fetch_reach <= fetch_prefix[3];
-        read_group  <= read_group + 4'd1;
-        if (read_group == 4'd15) begin
-          read_slot <= ~read_slot;
-        end
       end
+      group_slot  <= read_slot;
+      group_index <= read_group;
     end
   end
+
+  // The header store registers the next group's descriptors, so the store
+  // is addressed with the slot and group that follow this cycle's load.
+  assign read_group = group_load ? group_index + 4'd1 : group_index;
+  assign read_slot  = (group_load & (group_index == 4'd15)) ? ~group_slot : group_slot;
 
   always_ff @(posedge clk) begin
     if (group_load) begin

@@ -317,7 +317,9 @@ module wds_header (
     assign store_slot[s] = {store_beat[s][2], store_beat[s][1], store_beat[s][0]};
   end
 
-  assign read_descriptors = store_slot[read_slot][40*read_group +: 40];
+  always_ff @(posedge clk) begin
+    read_descriptors <= store_slot[read_slot][40*read_group +: 40];
+  end
   assign palette          = store_slot[palette_slot][767:640];
 
   // ===========================================================================
