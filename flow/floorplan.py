@@ -46,7 +46,7 @@ ARM_END   = 2.16             # between the last column and the arm's open end
 # west arm, takes the rest of the area that the utilization target gives,
 # from the standard-cell area of the scan netlist as synthesized (97,447
 # cells, 12,467 of them scan flops).
-SCAN_CELL_AREA = 12376.2
+SCAN_CELL_AREA = 12650.2
 
 
 def column_span():

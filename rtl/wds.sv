@@ -131,6 +131,7 @@ module wds
   logic                  payload_push;
   logic                  read_slot;
   logic [3:0]            read_group;
+  logic                  read_advance;
   logic [39:0]           read_descriptors;
   logic                  palette_slot;
   logic [127:0]          palette;
@@ -156,6 +157,7 @@ module wds
     .payload_push     (payload_push),
     .read_slot        (read_slot),
     .read_group       (read_group),
+    .read_advance     (read_advance),
     .read_descriptors (read_descriptors),
     .palette_slot     (palette_slot),
     .palette          (palette),
@@ -203,6 +205,7 @@ module wds
     .payload_ready    (payload_ready),
     .read_slot        (read_slot),
     .read_group       (read_group),
+    .read_advance     (read_advance),
     .read_descriptors (read_descriptors),
     .palette_slot     (palette_slot),
     .palette          (palette),

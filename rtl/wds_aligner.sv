@@ -17,6 +17,7 @@ module wds_aligner #(
 
   output logic                   read_slot,
   output logic [3:0]             read_group,
+  output logic                   read_advance,
   input  logic [39:0]            read_descriptors,
   output logic                   palette_slot,
   input  logic [127:0]           palette,
@@ -254,15 +255,18 @@ module wds_aligner #(
         group_tail  <= ~group_tail;
         fetch_reach <= fetch_prefix[3];
       end
-      group_slot  <= read_slot;
-      group_index <= read_group;
+      if (group_load) begin
+        group_index <= group_index + 4'd1;
+        if (group_index == 4'd15) begin
+          group_slot <= ~group_slot;
+        end
+      end
     end
   end
 
-  // The header store registers the next group's descriptors, so the store
-  // is addressed with the slot and group that follow this cycle's load.
-  assign read_group = group_load ? group_index + 4'd1 : group_index;
-  assign read_slot  = (group_load & (group_index == 4'd15)) ? ~group_slot : group_slot;
+  assign read_slot    = group_slot;
+  assign read_group   = group_index;
+  assign read_advance = group_load;
 
   always_ff @(posedge clk) begin
     if (group_load) begin

@@ -19,6 +19,7 @@ module wds_header (
 
   input  logic            read_slot,
   input  logic [3:0]      read_group,
+  input  logic            read_advance,
   output logic [39:0]     read_descriptors,
   input  logic            palette_slot,
   output logic [127:0]    palette,
@@ -317,9 +318,24 @@ module wds_header (
     assign store_slot[s] = {store_beat[s][2], store_beat[s][1], store_beat[s][0]};
   end
 
+  // Both the current and the following descriptor group are registered, so
+  // that the group load picks one after the store's 32:1 multiplexer.
+  logic        ahead_slot;
+  logic [3:0]  ahead_group;
+  logic [39:0] stay_descriptors;
+  logic [39:0] ahead_descriptors;
+  logic        advanced;
+
+  assign ahead_group = read_group + 4'd1;
+  assign ahead_slot  = (read_group == 4'd15) ? ~read_slot : read_slot;
+
   always_ff @(posedge clk) begin
-    read_descriptors <= store_slot[read_slot][40*read_group +: 40];
+    stay_descriptors  <= store_slot[read_slot][40*read_group +: 40];
+    ahead_descriptors <= store_slot[ahead_slot][40*ahead_group +: 40];
+    advanced          <= read_advance;
   end
+
+  assign read_descriptors = advanced ? ahead_descriptors : stay_descriptors;
   assign palette          = store_slot[palette_slot][767:640];
 
   // ===========================================================================
