@@ -62,7 +62,8 @@
       "+test=ctrl",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,8 @@ concrete cases through it step by step, recomputed its budgets, and reported
 only faults that they could show with a failing case. Each fault was fixed
 in the specification before design work began. A second set of cases, S1
 and S2, was checked later against the pipeline and reset design, and fixed
-in the same way.
+in the same way. S3 was found by reasoning on the design as built and is
+open.
 
 A blocker stops a target from being met at all. A major fault breaks a
 target or a function in a case that will occur. A minor fault costs margin
@@ -55,7 +56,8 @@ following table.
        credit. The header stage merges into the output register, and the
        column write register serves as the steering stage. The count starts
        at the beat holding the block's last bit. The planned count is 11
-       at base and 12 with INT4.
+       at base and 12 with INT4. As built the count is 10, which the INT4
+       stage brings to 11.
      - ``test=latency``, ``ingress_latency_cycles`` with the FIFO empty,
        limit 14
    * - R3
@@ -138,8 +140,10 @@ following table.
        queue. The queue is full during the ten cycles of small blocks, and
        the dense blocks then need two beats a cycle.
      - Major
-     - A deeper payload queue of eight beats, eleven beats with the window,
-       and a window that advances on the edge that ends the issue cycle
+     - A window that advances on the edge that ends the issue cycle. As
+       built, a payload queue of 12 beats and a window ring of 5, 17 beats
+       in all, and a tile that follows another starts issue only with 8 of
+       its beats buffered, or all of them.
      - ``test=workload``, ``half_fill_cycles`` with that tile
    * - S2
      - After a core-only reset, the first tile samples the control value
@@ -149,6 +153,16 @@ following table.
      - No DMA credit is returned until the control value has reached the
        core.
      - ``test=core_reset``
+   * - S3
+     - A tile whose early beats hold many short blocks issues them at four a
+       cycle, and its later blocks wait behind them. The last block of a
+       13-beat tile of that kind takes about 18 edges from its beat to its
+       bank write, beyond the ingress bound of 14.
+     - Minor
+     - Open, listed. The bound is defined for a block whose issue is not
+       held behind earlier blocks of its own tile, and the specification
+       states the limit of that definition.
+     - None. ``test=latency`` measures only blocks that are not held.
 
 3 Cases found sound
 ===================

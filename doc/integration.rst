@@ -22,24 +22,36 @@ Specification.
 ===================
 
 The outline is given in the following table in block coordinates, with the
-origin at the southwest corner of the die. The values are the planned ones.
-The LEF abstract of each hand-off gives the exact outline.
+origin at the southwest corner of the die. The values are those of the
+floorplan of run 05, made from the RTL of commit e881f99. The LEF abstract of
+each hand-off gives the exact outline.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Item
-     - Planned value
+     - Value, run 05
    * - Die bounding box
-     - 200.88 x 189.54 um
+     - 284.256 x 189.540 um
    * - Die outline, counter-clockwise
-     - (0, 0), (200.88, 0), (200.88, 99.36), (102.6, 99.36),
-       (102.6, 189.54), (0, 189.54)
+     - (0, 0), (284.256, 0), (284.256, 99.36), (169.020, 99.36),
+       (169.020, 189.54), (0, 189.54)
    * - Notch, northeast
-     - 98.28 x 90.18 um, from (102.6, 99.36) to (200.88, 189.54)
+     - 115.236 x 90.180 um, from (169.020, 99.36) to (284.256, 189.54), 19.3%
+       of the bounding box
+   * - Corner width and arm heights
+     - Corner 164.700 um wide, west arm 90.18 um high (the notch height),
+       south arm 95.04 um high
    * - Core margin
      - 2.16 um on every edge
+   * - Core area of the L
+     - 41,458 um2, of which 12,359 um2 are macro footprints
+
+The notch is smaller than a quarter of the bounding box because the arms are
+set by the 84 um banks: the south arm, and with it the notch, is two bank
+columns wide. The planned outline of 200.88 x 189.54 um rested on a cell area
+about half the measured one.
 
 The notch holds no rows, cells, wires or supply grid of the block. Chip wires
 cross the block only on M9 and above, because the block uses M1 to M7 for
@@ -47,6 +59,12 @@ signals and M8 for its supply straps. If a tool cannot carry a polygonal
 outline, the abstract is the bounding box with the notch covered by placement
 and routing blockages on every layer, and the notch is then stated in the
 abstract.
+
+The polygonal die carried through rows, tap cells, the supply grid and
+placement in runs 02 and 03. The pins on the notch edges are drawn on their
+edges on routing tracks, and the notch also holds a hard placement blockage
+and an obstruction on every routing layer, because global placement and
+routing work in the bounding box.
 
 3 Pins
 ======
@@ -230,19 +248,64 @@ file list is given by the Makefile.
 10 Status
 =========
 
-This section records what has been signed off and what has not, with the run
-that showed it, for each revision.
+This section records the state of the design at commit e881f99, with the
+run that showed each figure. The design is not signed off: it has been placed
+but not routed, and no full sign-off run has been made. The final revision
+has not been started.
+
+The items that are closed in the base revision are listed in the following
+table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 36 64
 
    * - Item
-     - Base revision
-     - Final revision
-   * - Sign-off verdict
-     - Not yet run
-     - Not yet run
-   * - Open items
-     - Not yet run
-     - Not yet run
+     - State
+   * - RTL, reference model and bench
+     - Full size at four lanes. The ten bench runs pass: half fill 256
+       cycles, read latency 3, ingress latency 10.
+   * - Mutants and four-state reset check
+     - 27 of 30 mutants killed, 19 of 20 in control. The four-state reset
+       simulation passes.
+   * - Constraints
+     - The modes func, shift and capture. The early sign-off checks pass on
+       the placed database.
+   * - Floorplan and placement
+     - The L outline of section 2 placed in run 05, 96,867 cells with 12,792
+       scan flops. Utilization 43.47%, region densities 48.3% (corner),
+       40.7% (west arm), 34.7% (south arm) and 41.2% (notch corner), 5.2%
+       SLVT. Setup slack at SS with ideal clocks -35.7 ps after global and
+       -40.2 ps after detailed placement, against -46.9 ps.
+   * - Scan chains
+     - 15 ``core_clk`` chains of 846 or 847 flops and one ``cfg_clk`` chain
+       of 98 flops, run 05, checked on the placed database
+
+The items that are still open are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - State
+   * - Slack after the clock tree
+     - Not measured. Placed slack (run 05) meets the target with ideal
+       clocks, and 14 hold endpoints fail before the tree.
+   * - Scan-enable buffer tree
+     - Not built. The scan-enable net reports a slew of about 140 ns after
+       placement (run 05) and needs its tree before the clock tree.
+   * - Clock tree, routing, hold repair and GDS
+     - Not run
+   * - Static IR drop and power
+     - Not run
+   * - Scan shift simulation and gate-level simulation
+     - Not run
+   * - Coverage in CI
+     - Not run
+   * - Ingress latency of held blocks
+     - Open, listed as finding S3 of Kisangani-WDS Design Review
+   * - Full sign-off run and hand-off views
+     - Not run
+   * - Final revision
+     - Not started

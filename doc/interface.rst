@@ -206,8 +206,11 @@ face of the south arm.
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF
 in the constraints. Bits 0 to 14 of ``scan_in`` and ``scan_out`` belong to
 the ``core_clk`` chains and bit 15 to the ``cfg_clk`` chain. The scan ports
-carry no function in the RTL, and ``scan_out`` is tied low until the chains
-are stitched in layout.
+carry no function in the RTL, and ``scan_out`` is tied low there. In layout
+the chains are stitched to them, and each ``scan_out`` is driven through an
+AND gate with ``scan_en``, so that it stays low in func mode. The scan inputs
+must be held at 0 in func mode, and the func constraints hold them there by
+case analysis.
 
 3 Clocks and resets
 ===================
@@ -393,8 +396,9 @@ Let R be the ``cfg_clk`` edge that samples the request.
 * For a read, or for a write to any register except CTRL, ``ctrl_ack`` is
   high in the cycle after R, so the requester samples it on edge R+1.
 * For a write to CTRL, CTRL takes the new value on edge R, and ``ctrl_ack``
-  is high only once the value has reached the core. With both domains out of
-  reset this takes at most 8 ``cfg_clk`` cycles after R.
+  is high only once the value has reached the core and the crossing's
+  acknowledge has come back. With both domains out of reset this takes at
+  most 8 ``cfg_clk`` cycles after R. The bench measures 6 (``test=ctrl``).
 * ``ctrl_ack`` is high for one cycle. ``ctrl_rdata`` carries the read data in
   that cycle and is zero at every other time, and for writes.
 * The block ignores ``ctrl_req`` on the edge on which it drives ``ctrl_ack``
@@ -507,7 +511,8 @@ An error event of bits 0 to 2 is set in ERROR at most 16 ``cfg_clk`` cycles
 after the bank write of the block concerned. Every event is set at most 16
 ``cfg_clk`` cycles after the core has become idle. A write of 1 to an ERROR
 bit clears it on edge R. An event that a snapshot sets on edge R itself
-leaves the bit set, and one that arrives after R sets it again.
+leaves the bit set, because the event wins over the clear, and one that
+arrives after R sets it again.
 
 9 Errors
 ========
@@ -700,19 +705,24 @@ the following table gives.
 
 The testbench measures the latency and throughput figures at the ports, as
 the following table gives. The planned values and their derivations are in
-Kisangani-WDS Specification, section 3.
+Kisangani-WDS Specification, section 3. The measured values are those of the
+bench's ``latency`` and ``workload`` runs. The ingress figure covers a block
+whose issue is not held behind earlier blocks of its own tile, as that
+section defines it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 50 13 13
+   :widths: 22 48 10 10 10
 
    * - Figure
      - Measured as
      - Planned
+     - Measured
      - Limit
    * - ``read_latency_cycles``
      - The edge on which ``rd_data`` can be sampled minus the edge that
        sampled the read, the largest seen in a run
+     - 3
      - 3
      - 4
    * - ``ingress_latency_cycles``
@@ -722,6 +732,7 @@ Kisangani-WDS Specification, section 3.
        (because ``seq_fill_valid`` rises one edge after the last bank
        write). The largest seen in a run.
      - 11
+     - 10
      - 14
    * - ``half_fill_cycles``
      - In the sustained workload, with the FIFO kept non-empty and the
@@ -729,5 +740,6 @@ Kisangani-WDS Specification, section 3.
        edges of ``seq_fill_valid`` for successive halves in steady state.
        This bounds the cycles from the first to the last bank write of a
        half.
+     - 256
      - 256
      - 256

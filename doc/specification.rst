@@ -93,18 +93,20 @@ register stages.
        credit return
    * - Header parser
      - ``wds_header``
-     - None of its own
+     - Header store, descriptor group registers
      - The output register loads the header store or the payload queue by
-       beat type. The store holds descriptors and palette of two tiles.
+       beat type. The store holds descriptors and palette of two tiles, and
+       registers the current and the following descriptor group.
    * - Aligner
      - ``wds_aligner``
-     - Window, offset loop
-     - Payload queue of eight beats, window of three beats, eight-entry
-       descriptor queue, offsets for up to four blocks a cycle
+     - Window ring, offset loop
+     - Payload queue of 12 beats, window ring of 5 beats, descriptor groups
+       prefetched two deep, eight-entry descriptor queue, offsets for up to
+       four blocks a cycle
    * - Extractor
      - ``wds_extract``, one a lane
      - 2
-     - Funnel shifter from the window, coarse then fine
+     - Funnel shifter reading the window ring directly, coarse then fine
    * - Lane
      - ``wds_lane``, one a lane
      - 2
@@ -232,7 +234,8 @@ Ingress latency is counted in ``core_clk`` edges, from the edge that
 registers at the port the beat holding a block's last bit, to the edge that
 writes that block into its bank, both edges counted. It is counted with the
 FIFO and payload queue empty and the tile's header already parsed, so that
-the beat bypasses both. The edges are listed in the following table.
+the beat bypasses both, and for a block whose issue is not held behind
+earlier blocks of its own tile. The edges are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -246,39 +249,51 @@ the beat bypasses both. The edges are listed in the following table.
      - The beat is sampled at the port.
    * - E1
      - Output register
-     - The beat bypasses the FIFO macros. Its type selects the header store
-       or the payload queue.
-   * - E2, E3
-     - Window refill
-     - The window loads the beat from the payload queue, which is bypassed
-       when empty. The refill is allowed two edges, and one of them is
-       slack.
-   * - E4
+     - The beat bypasses the FIFO macros when the FIFO is empty. Its type
+       selects the header store or the payload queue.
+   * - E2
+     - Window ring
+     - The ring loads the beat, bypassing the payload queue when it is
+       empty. A header beat loads the header store instead.
+   * - E3
      - Offset loop
-     - The block is issued. Offsets, pop count and the next descriptors are
-       registered.
-   * - E5
+     - The block is issued into the issue registers. Offsets, pop count and
+       the next descriptors are registered.
+   * - E4
      - Extractor, first stage
-     - Coarse shift of the window
-   * - E6
+     - Coarse shift, from the ring entry and bit that the issue register
+       gives
+   * - E5
      - Extractor, second stage
      - Fine shift, 128 bits of the block
-   * - E7
+   * - E6
      - Lane, first stage
-     - Expansion and palette lookup
-   * - E8
+     - Length checks, source selects and palette copy
+   * - E7
      - Lane, second stage
-     - Expansion and palette lookup, 128-bit result
-   * - E9
+     - Expansion and palette lookup into the lane output register, 128-bit
+       result
+   * - E8
      - Column write register
      - Column address, half and zero fill
-   * - E10
+   * - E9
      - Bank write
      - The block is written into its bank.
 
-The planned count is 11 edges against a bound of 14. The INT4 stage of the
-final revision adds one edge, which makes 12. How the figure is measured at
-the ports is given in Kisangani-WDS Interface, section 12.
+The count as built is 10 edges against a bound of 14, and the bench measures
+10 (``test=latency``). The planned count was 11, with two edges for the
+window refill; the ring takes the beat on the edge after the output
+register. The INT4 stage of the final revision adds one edge, which makes 11.
+How the figure is measured at the ports is given in Kisangani-WDS Interface,
+section 12.
+
+The bound holds for the pipeline alone. A block can also wait for issue
+behind earlier blocks of its own tile: a tile whose early beats hold many
+short blocks issues them at four a cycle, and its later blocks then wait for
+their beats and their turn. The last block of a 13-beat tile of that kind
+was traced at about 18 edges from its beat to its bank write, counted as
+above. The bench's figure does not cover such a block, and the definition
+leaves it out (Kisangani-WDS Design Review, finding S3).
 
 3.2 Read pipeline
 -----------------
@@ -298,18 +313,29 @@ requirement. In each cycle the aligner adds up to four stated lengths to the
 carried offset and issues the longest prefix of blocks that lie wholly in the
 window, belong to the current tile and are not held back. A block is held
 back while the control enable is low, or while its half is busy. A half is
-busy from the issue of its last block until the sequencer releases it. The
-new offset, the number of beats to pop and the next four descriptors are
-registered in the same cycle. The descriptors come from an eight-entry queue
-that shifts by the number of blocks issued.
+busy from the issue of its last block until the sequencer releases it.
+Block 63 of a tile is also held until the tile's ``dma_eot``, or the
+``dma_sot`` that cuts the tile, has arrived, so that ``dma_last`` is known
+when the block issues. The new offset, the number of beats to pop and the
+next four descriptors are registered in the same cycle. The descriptors come
+from an eight-entry queue that shifts by the number of blocks issued. The
+queue is fed from descriptor groups of four, prefetched two deep. The header
+store registers both the current and the following group, addressed from the
+registered group pointer alone, and the registered group-load bit picks one
+of them, so that the load decision does not reach the store's 32:1
+multiplexer (runs 02 and 03).
 
-The window holds three beats (768 bits). It advances by the popped beats on
-the edge that ends the issue cycle, and it refills from the registered head
-entries of the payload queue. A run of dense blocks takes 512 bits a cycle. A
+The window is a ring of five beats (1,280 bits), of which the loop sees the
+first three valid ones. A pop moves only the ring pointers on the edge that
+ends the issue cycle. A popped entry is refilled one edge later at the
+earliest, while the first extractor stage still reads it. The ring refills
+from the payload queue up to two beats a cycle, and a beat bypasses the queue
+when the queue is empty. A run of dense blocks takes 512 bits a cycle. A
 window that advanced one edge later would still hold the beats consumed in
 the cycle before, and could then issue only two dense blocks a cycle, which
-no queue depth can make up for. The offsets reach the extractors from
-registers.
+no queue depth can make up for. The extractors read the ring directly, at the
+11-bit position of the issue register: ring entry in bits 10:8 and bit in
+bits 7:0.
 
 3.4 Throughput
 --------------
@@ -326,19 +352,21 @@ Tile follows tile with no idle cycle, because the next tile's header beats
 drain into the header store while the current tile's last payload beats are
 still in the window.
 
-The payload queue is sized on the tile that holds the most payload back within
-the 13-beat limit. Such a tile opens with 40 empty zero-run blocks (4 bits
-each, 160 bits in all) and ends with 24 dense blocks (3,072 bits), 13 payload
-beats in all. The 40 small blocks issue in ten cycles from the first payload
-beat, while beats keep arriving one a cycle. The first payload beat must be
-queued one cycle before the tile's first issue. When the dense blocks start,
-11 payload beats are therefore held. The dense blocks then take two beats a
-cycle for six cycles. The window and queue together must therefore hold 11
-beats, which is the window of three beats and a queue of eight. This holds
-when the queue accepts a beat on an edge on which a beat leaves it. A queue
-with a registered full flag needs nine entries. A tile with its dense blocks
-first needs less, because the slow end of the tile before it leaves time to
-bring its beats in.
+A tile that follows another tile starts issue only once 8 of its payload
+beats are buffered, or all of them when it has fewer. The stream then runs
+that far ahead of the loop, and a tile whose dense blocks come first does not
+run dry: it takes two beats a cycle while one arrives, and needs at least 7
+of its beats buffered when it starts. A tile that starts from idle does not
+wait, which keeps its ingress latency.
+
+The payload queue of 12 beats and the ring of 5 together hold 17 beats. They
+are sized on the tile that holds the most payload back within the 13-beat
+limit. Such a tile opens with 40 empty zero-run blocks (4 bits each, 160 bits
+in all) and ends with 24 dense blocks (3,072 bits), 13 payload beats in all.
+The 40 small blocks issue in ten groups of four, and the tile holds all 13 of
+its beats until group 10, while the next tile's header and about 3 of its
+payload beats arrive. The sum is 13 + 3 + 1 = 17, the last beat a spare for
+the ring, which keeps two of its five entries for the refill.
 
 4 Error handling
 ================
@@ -348,7 +376,10 @@ takes one slot and writes all 16 of its words. The decode units mark a
 malformed block, and write steering writes zeros from the first malformed
 block to the end of its tile, because a zero-run block's true size is known
 only two edges after issue. Blocks already written stay as they are. A tile
-that ends early has its missing blocks written as zeros. Each event sets a
+that ends early has its missing blocks written as zeros. The aligner finds
+them when all the tile's received beats are in the window and the next block
+still does not fit, which costs one cycle for each truncated tile, and then
+issues them as zero blocks, up to four a cycle. Each event sets a
 sticky flag in the ERROR register through the status crossing. The events,
 their outcomes and their timing at the ports are given in Kisangani-WDS
 Interface, section 9.
@@ -396,66 +427,85 @@ timing or power is an estimate.
 6.1 Outline
 -----------
 
-The die is an L with its notch at the northeast. The notch is about a quarter
-of the bounding box and is kept free of rows, cells, wires and supply grid
-for the array's sequencer. The arm heights are set by the upright banks. The
-corner and the notch share one width, so that each arm holds two bank
-columns. That width then follows from the standard-cell area at the
-utilization target, as the following table derives. Utilization is the
-standard-cell area of the scan netlist over the L core less the 12 macro
-footprints. The cell area is the planned value (section 13).
+The die is an L with its notch at the northeast. The notch is kept free of
+rows, cells, wires and supply grid for the array's sequencer. The arm heights
+are set by the upright banks. The south arm, and with it the notch, is as
+wide as two bank columns, each of two banks facing a 22 um channel. The
+corner takes the rest of the area that the utilization target gives, from the
+standard-cell area of the scan netlist, so the notch is 19.3% of the bounding
+box rather than the quarter first intended. Utilization is the standard-cell
+area of the scan netlist over the L core less the 12 macro footprints. The
+outline as built is derived in the following table from the cell area of
+run 05.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 20 46
 
    * - Quantity
-     - Planned value
+     - Value
      - Derivation
    * - Standard-cell area
-     - 6,600 um2
-     - Scan netlist estimate, section 13
+     - 12,650 um2
+     - Scan netlist of run 05
    * - Free area
-     - 15,172 um2
-     - 6,600 / 0.435
+     - 29,081 um2
+     - 12,650 / 0.435
    * - Bank footprints
      - 11,235.8 um2
      - 8 x 16.72 x 84
    * - FIFO footprints
      - 1,123.6 um2
      - 4 x 8.36 x 33.6
-   * - L core area
-     - 27,531.8 um2
-     - Free area plus macro footprints
+   * - L core area, target
+     - 41,440 um2
+     - Free area plus macro footprints (12,359 um2)
    * - West arm height (notch height)
      - 90.18 um
      - 84 um bank plus 6.18 um, 334 rows
    * - South arm height
      - 95.04 um
      - 84 um bank plus 11.04 um for the read output registers, 352 rows
-   * - Arm width (corner and notch)
-     - 98.28 um
-     - 27,531.8 / (2 x 95.04 + 90.18) = 98.24, rounded up to two sites
+   * - South arm width (notch width)
+     - 115.236 um
+     - Two columns of 2 x 16.72 + 22, a 2.16 um gap between their backs and
+       2.16 um at the arm's end, 115.2 um, rounded up to two sites
+   * - Corner width
+     - 164.700 um
+     - (41,440 - 115.236 x 95.04) / (95.04 + 90.18) = 164.60, rounded up to
+       two sites
    * - Core bounding box
-     - 196.56 x 185.22 um
-     - 2 x 98.28 by 95.04 + 90.18
+     - 279.936 x 185.22 um
+     - 164.700 + 115.236 by 95.04 + 90.18
    * - Die margin
      - 2.16 um
      - Eight rows on every side
    * - Die bounding box
-     - 200.88 x 189.54 um
+     - 284.256 x 189.540 um
      - Core plus margins
    * - Notch
-     - 98.28 x 90.18 um
-     - 23% of the die bounding box
+     - 115.236 x 90.180 um
+     - 19.3% of the die bounding box
+   * - L core area
+     - 41,458 um2
+     - At the rounded corner width
    * - Utilization
-     - 43.5%
-     - 6,600 / (27,543.9 - 12,359.4) at the rounded width
+     - 43.47%
+     - 12,650 / (41,458 - 12,359), run 05
 
-The floorplan generator applies the same derivation to the cell area of the
-first synthesis, with each flop counted as its scan equivalent, and the
-outline is then fixed for both revisions. After the final drop the same
-outline holds about 47%.
+The planned outline was 200.88 x 189.54 um with a notch of 98.28 x 90.18 um,
+derived from a planned cell area of 6,600 um2. The measured cell area is
+nearly twice that (section 13), and the generator derives the outline from
+the cell area of the scan netlist as synthesized. The outline is then fixed
+for both revisions. After the final drop the same outline is planned to hold
+about 47%.
+
+The polygonal die carried through rows, tap cells, the supply grid and
+placement. Pins on the notch edges are drawn on their edges by the database
+scripts, on a routing track of their layer, because the pin placer moved them
+out to the bounding box. The notch also holds a hard placement blockage and
+an obstruction on every routing layer, because global placement and routing
+work in the bounding box (runs 02 and 03).
 
 6.2 Regions
 -----------
@@ -500,17 +550,21 @@ given in the following table, at 0.135 um2 a cell on average.
      - Counted in the corner and arms
 
 The project's own floorplan check measures the density of each region,
-because sign-off counts utilization over the bounding box.
+because sign-off counts utilization over the bounding box. On the outline of
+section 6.1 it measured 48.3% in the corner, 40.7% in the west arm, 34.7% in
+the south arm and 41.2% in the notch corner after placement in run 05, all
+below 50%.
 
 6.3 Macro placement
 -------------------
 
 All macro pins are on one short edge. The two banks of a column stand upright
 and face each other across a channel, the west bank mirrored (MY) and the east
-bank unmirrored (R0). The backs of the two columns in an arm are 2.16 um
-apart, which leaves each channel 14.6 um between pin edges. A strip of 3 um at
-each pin edge is kept at most 30% full during placement, so that about five
-hold buffers fit beside each macro input. The lane cells that do not fit in a
+bank unmirrored (R0). The pin edges of a column's two banks are 22 um apart,
+which is the channel, and the backs of the two columns in an arm are 2.16 um
+apart. A strip of 3 um at each pin edge is a soft placement blockage, which
+placement leaves free, so that about five hold buffers fit beside each macro
+input in later repair. The lane cells that do not fit in a
 channel spread into the rows below its banks. Columns 0 and 1 sit at the top
 of the west arm. Columns 2 and 3 sit at the top of the south arm against the
 notch, which leaves 11 um below them for the read output registers. The four
@@ -663,11 +717,15 @@ SS with derates and uncertainty.
        prefix, select)
      - About 22 gate levels in 700 ps, with LVT and SLVT cells in the loop
    * - Offset loop to window advance
-     - The pop count drives the window select in the rest of the period,
-       about 200 ps
-   * - Offset register to extractor selects
-     - Fan-out tree of 120 ps, then five levels of 4:1 multiplexers in two
-       stages
+     - The pop count moves only the ring pointers. The ring entries load
+       from the payload queue's registered head entries.
+   * - Issue register to extractor selects
+     - Ring entry and bit from each lane's own issue register, then the
+       entry select and two levels of 4:1 multiplexers before the coarse
+       register and two after it
+   * - Group pointer to descriptor registers
+     - The 32:1 multiplexer of the header store, addressed from registered
+       pointers only
    * - Extractor output to the column channels (up to 120 um)
      - A stage of its own, the first lane stage
    * - Bank read, west arm to output register (about 180 um)
@@ -678,7 +736,16 @@ SS with derates and uncertainty.
      - 375 ps outside, about 500 ps inside
 
 Long paths are fixed in the RTL while the trial netlist is placed, until the
-placed slack at SS is within 5% of the period.
+placed slack at SS is within 5% of the period (-46.9 ps). Run 02 missed it by
+the window base through the offset add into the extractors' entry select
+(-76.2 ps after global placement), which the ring position in the issue
+register removed. Run 03 reached -44.9 ps after global placement and
+-48.5 ps after detailed placement, on the path from the group pointer through
+the group-load decision into the descriptor multiplexer's address. The header
+store then registered both the current and the following descriptor group
+(section 3.3). On that RTL, run 05 reached -35.7 ps after global placement
+and -40.2 ps after detailed placement, within the target. Its worst path is
+the extractor's entry select from the issue position register.
 
 8 Resets
 ========
@@ -731,9 +798,10 @@ count. CTRL and ERROR keep their values. The DMA credits start only once the
 control value has reached the core. The first tile after a core reset is
 therefore decoded with the current control value. A ``cfg_rst_n`` pulse alone
 resets the registers and both ends of the crossings. The core's copy of the
-control value returns to its reset value, and the data path keeps running
-without losing a beat, block or handshake. Credits are withheld until the
-reset control value has been delivered again, and are returned after that.
+control value returns to its reset value (1) at once, and the data path keeps
+running without losing a beat, block or handshake. Credits are withheld until
+the reset control value has been delivered again, and are returned after
+that.
 What each port does during and after a reset is given in Kisangani-WDS
 Interface, section 10.
 
@@ -971,10 +1039,13 @@ write registers and the read output registers. Their test enable is
 ================
 
 The block has full scan with 16 chains. Flops are swapped for their scan
-versions after the floorplan and stitched by location after global
-placement, by the project's own database scripts, because the stock scan
-replacement fails on ASAP7. The chains are laid out as the following table
-gives, with the planned flop counts.
+versions before the floorplan, on the synthesized database, in a session of
+its own, by the project's own database scripts, because the stock scan
+replacement fails on ASAP7. The swap does not share a session with the
+constraints: a swap in a session that had read them emptied every timing
+exception that named the swapped flops. The chains are stitched by location
+after global placement. They are laid out as the following table gives, with
+the flop counts of run 05.
 
 .. list-table::
    :header-rows: 1
@@ -982,65 +1053,79 @@ gives, with the planned flop counts.
 
    * - Chains
      - Clock
-     - Planned flops
+     - Flops, run 05
      - Rule
    * - ``scan_in[14:0]`` to ``scan_out[14:0]``
      - ``core_clk``
-     - About 590 each
+     - 846 or 847 each (planned about 590)
      - Balanced to within 5% of each other
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``cfg_clk``
-     - About 300
+     - 98 (planned about 300)
      - Its own length
 
-No chain ends on a synchronizer's first stage. Because ``SDFHx1`` has only a
-QN output, every stage of a chain inverts, and a chain of ``n`` flops delivers
-its input inverted when ``n`` is odd. With ``test_mode`` high, the clock gates
-are forced open and the reset synchronizers are bypassed. Every chain is
-shifted end to end in a scan shift simulation of the routed netlist.
+The 12,792 scan flops include 8 synchronizer first stages, and no chain ends
+on one. Because ``SDFHx1`` has only a QN output, every stage of a chain
+inverts, and a chain of ``n`` flops delivers its input inverted when ``n`` is
+odd. Each ``scan_out`` is driven through an AND gate with ``scan_en``, so it
+stays low in func mode, and the scan inputs are held at 0 by case analysis in
+func mode. With ``test_mode`` high, the clock gates are forced open and the
+reset synchronizers are bypassed. Every chain is to be shifted end to end in
+a scan shift simulation of the routed netlist, which has not yet been run.
 
 13 Size and Vt mix
 ==================
 
-The planned size is given in the following table for four lanes. The first
-synthesis sets the measured figures, and ``LANES`` is set from its cell
-count.
+The size at four lanes is given in the following table. The split by part is
+the first estimate, kept for reference. The totals below it are measured on
+the netlist of run 05.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
    * - Part
-     - Planned cells
+     - Cells
      - Note
    * - Extractors
      - 10,000
-     -
+     - First estimate
    * - Expansion crossbars and palette lookups
      - 18,000
-     -
+     - First estimate
    * - Header store, payload queue, window and marker store
      - 5,000
-     -
+     - First estimate
    * - Bank column logic
      - 4,000
-     -
+     - First estimate
    * - Ingress, aligner, registers and control
      - 12,000
-     -
-   * - Total
+     - First estimate
+   * - Total, first estimate
      - 49,000
-     - About 9,200 flops
+     - About 9,200 flops, 6,600 um2 planned
+   * - Total at synthesis
+     - 96,867
+     - Run 05, 12,792 scan flops
    * - Standard-cell area, scan netlist
-     - 6,600 um2
-     -
+     - 12,650 um2
+     - Run 05
    * - Macro area
      - 12,359 um2
-     -
+     - 8 banks and 4 FIFO slices
+
+The count is about twice the first estimate, and most of the growth is in the
+aligner, whose payload queue and window ring hold 17 beats (run 01). It stays
+below the size ceiling of 98,000 cells of the sign-off limits. ``LANES``
+stays 4. Two lanes would still take about 70,000 cells and three about
+84,000, while a half would then take 512 or 352 cycles against the fill time
+of 256 (run 01).
 
 SLVT cells are kept to at most 35% of all cells. The offset loop may use LVT
 and SLVT cells within that limit. The project's own Vt-mix script counts the
-mix on the routed netlist.
+mix, 5.2% SLVT after placement in run 05, and counts it again on the routed
+netlist.
 
 14 Sign-off configuration
 =========================
@@ -1093,7 +1178,7 @@ room for it as follows.
 * Code 4 is reserved and is flagged as a reserved code in the base revision.
 * CTRL bit 1 is reserved and reads zero. It becomes ``int4_enable``, which is
   sampled at each tile's ``dma_sot`` beat.
-* The lane stage that the mode adds brings the ingress latency to 12 edges,
+* The lane stage that the mode adds brings the ingress latency to 11 edges,
   within the bound of 14.
 * About 8% more logic fits the same outline at about 47% utilization.
 * No port is added, and pins, pin order and outline stay as they are.

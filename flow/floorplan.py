@@ -44,8 +44,8 @@ ARM_END   = 2.16             # between the last column and the arm's open end
 
 # The south arm is as wide as its two columns; the corner, and with it the
 # west arm, takes the rest of the area that the utilization target gives,
-# from the standard-cell area of the scan netlist as synthesized (97,447
-# cells, 12,467 of them scan flops).
+# from the standard-cell area of the scan netlist as synthesized (96,867
+# cells, 12,792 of them scan flops, run 05).
 SCAN_CELL_AREA = 12650.2
 
 

@@ -132,6 +132,16 @@ class Tiles(unittest.TestCase):
             self.assertEqual(tile.payload_beats(), 13)
             self.assertEqual(m.decode_stream(tile.beats())[0].weights, tile.weights())
 
+    def test_short_tiles(self):
+        rng = random.Random(12)
+        for beats in (3, 5, 8):
+            tail = [m.random_block(rng, m.PALETTE), m.random_block(rng, m.DENSE)]
+            tile = v.short_tile(rng, tail, beats)
+            self.assertEqual(tile.payload_beats(), beats)
+            head_bits = sum(block.length for block in tile.blocks[:-len(tail)])
+            self.assertEqual(head_bits, (beats - 1) * m.BEAT_BITS)
+            self.assertEqual(m.decode_stream(tile.beats())[0].weights, tile.weights())
+
     def test_buffer_words(self):
         weights = [[(b * 16 + w) & 0xFF for w in range(16)] for b in range(64)]
         words = m.DecodedTile(weights, 0, False).words()

@@ -224,6 +224,29 @@ def last_beat_tile(rng, tail):
             return tile
 
 
+def short_tile(rng, tail, beats):
+    # Tile of the given payload beats, at least three, whose final beat holds exactly the blocks in tail
+    head_count = BLOCKS_PER_TILE - len(tail)
+    budget = (beats - 1) * BEAT_BITS
+    while True:
+        head = [empty_block() for _ in range(head_count - 1)]
+        spare = budget - 4 * len(head) - 4
+        for _ in range(200):
+            index = rng.randrange(len(head))
+            code = rng.choice((ZERO_RUN, BITMAP, PALETTE))
+            block = random_block(rng, code, rng.randrange(1, 4) if code != PALETTE else None)
+            growth = block.length - head[index].length
+            if 0 < growth <= spare:
+                head[index] = block
+                spare -= growth
+        filler = filler_block(rng, budget - sum(block.length for block in head))
+        if filler is None:
+            continue
+        tile = Tile(head + [filler] + tail, random_palette(rng))
+        if tile.payload_beats() == beats:
+            return tile
+
+
 def filler_block(rng, length):
     if length == 128:
         return random_block(rng, DENSE)
@@ -251,6 +274,16 @@ def latency(rng):
     segments = []
     for tail in tails:
         beats = last_beat_tile(rng, tail).beats(last=True)
+        segments.append(Segment(beats[:-1]))
+        segments.append(Segment(beats[-1:]))
+    # Tiles short enough to be buffered whole, whose early blocks must not wait for the last beat
+    short_tails = [
+        (3, [random_block(rng, DENSE)]),
+        (5, [random_block(rng, PALETTE), random_block(rng, BITMAP, 2), random_block(rng, ZERO_RUN, 1)]),
+        (8, [random_block(rng, ZERO_RUN, 3), random_block(rng, PALETTE)]),
+    ]
+    for payload_beats, tail in short_tails:
+        beats = short_tile(rng, tail, payload_beats).beats(last=True)
         segments.append(Segment(beats[:-1]))
         segments.append(Segment(beats[-1:]))
     # Dense-heavy tiles that the bench sends with long gaps, so that the window runs dry
@@ -361,6 +394,11 @@ def both_resets(rng):
     return segments
 
 
+def test_mode(rng):
+    tiles = [light_tile(rng, 4) for _ in range(2)]
+    return [Segment(set_of(tiles))]
+
+
 RUNS = {
     "workload":     (workload, 1),
     "latency":      (latency, 2),
@@ -371,6 +409,7 @@ RUNS = {
     "core_reset":   (core_reset, 7),
     "cfg_reset":    (cfg_reset, 8),
     "both_resets":  (both_resets, 9),
+    "test_mode":    (test_mode, 10),
 }
 
 

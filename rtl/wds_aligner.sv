@@ -46,8 +46,9 @@ module wds_aligner #(
 );
 
   // The payload queue and the ring together hold 17 beats: a back-loaded tile
-  // of 13 payload beats plus the START_LEAD beats of a front-loaded tile that
-  // follows it, with one beat to spare.
+  // keeps its 13 payload beats until its dense blocks issue, about three
+  // payload beats of the next tile arrive meanwhile, and the ring keeps one
+  // more entry free for its refill.
   localparam int QUEUE_DEPTH = 12;
   localparam int BANK_DEPTH  = QUEUE_DEPTH / 2;
   localparam int BANK_BITS   = $clog2(BANK_DEPTH);

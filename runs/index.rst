@@ -52,3 +52,21 @@ The following table lists the runs in order.
      - --
      - --
      - 12,376 (scan netlist, 94,372 cells)
+   * - :doc:`04 <04_placement_two_groups>`
+     - e881f99
+     - detailed placement
+     - -1.5 (global), -4.2 (detailed)
+     - -0.014
+     - --
+     - --
+     - --
+     - 12,650 (scan netlist, 96,867 cells)
+   * - :doc:`05 <05_placement_rederived_outline>`
+     - e881f99
+     - detailed placement
+     - -35.7 (global), -40.2 (detailed)
+     - -0.43
+     - -- (14 endpoints before the tree)
+     - --
+     - --
+     - 12,650 (scan netlist, 96,867 cells)

@@ -28,6 +28,12 @@ module wds_tb;
   localparam int          CTRL_ACK_MAX     = 12;
   localparam int          ERROR_WAIT_CFG   = 20;
   localparam int          HANG_CYCLES      = 5000;
+  localparam int          INGRESS_LIMIT    = 14;
+  localparam int          HALF_FILL_LIMIT  = 256;
+  localparam int          SNAPSHOT_MIN_CFG = 2;
+  localparam int          SNAPSHOT_MAX_CFG = 16;
+  localparam realtime     SNAPSHOT_SETTLE  = 100.0;
+  localparam realtime     HISTORY_NS       = 200.0;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CTRL        = 12'h004;
@@ -295,6 +301,7 @@ module wds_tb;
       dma_last = flags[FLAG_LAST];
       dma_data = beat_mem[beat_ptr][255:0];
       if (flags[FLAG_EOT]) last_eot_edge = cyc + 1;
+      beat_record();
       credits--;
       if (debug) $display("%0d beat %0d flags %h credits %0d", cyc, beat_ptr, flags, credits);
       beat_ptr++;
@@ -510,7 +517,8 @@ module wds_tb;
       rd_model_valid = read_pipe[0].valid;
       void'(read_pipe.pop_front());
     end
-    if (rd_model_valid) begin
+    // Test mode opens the read register's clock gate, so rd_data does not hold
+    if (rd_model_valid && !test_mode) begin
       if (rd_data !== rd_model)
         fail($sformatf("rd_data %h, expected %h", rd_data, rd_model));
       read_checks++;
@@ -623,8 +631,9 @@ module wds_tb;
   int core_high_cycles;
 
   function automatic void check_known(input string where);
-    if ($isunknown({dma_credit, rd_data, seq_fill_valid, seq_release_ready, scan_out}))
+    if ($isunknown({dma_credit, seq_fill_valid, seq_release_ready, scan_out}))
       fail({"core output unknown ", where});
+    if (!test_mode && $isunknown(rd_data)) fail({"rd_data unknown ", where});
     if ($isunknown({ctrl_ack, ctrl_rdata})) fail({"control port output unknown ", where});
   endfunction
 
@@ -632,6 +641,7 @@ module wds_tb;
     cyc++;
     if (!armed) return;
     if (scan_out !== 16'h0000) fail("scan_out not tied low");
+    owner_record();
 
     // Core reset
     if (core_rst_n !== 1'b1) begin
@@ -818,7 +828,10 @@ module wds_tb;
               if (ctrl_wait_cycles > ctrl_ack_max) ctrl_ack_max = ctrl_wait_cycles;
             end
           end
+          if (!ctrl_current.we && ctrl_current.addr[11:2] == ADDR_STATUS[11:2] && !ctrl_saw_reset)
+            snapshot_check(ctrl_rdata[2:0]);
           ctrl_finish(1'b0, ctrl_rdata);
+          status_poll_queue();
           if (ctrl_current.hold) ctrl_state = CTRL_HOLD;
           else ctrl_start();
         end else if (!ctrl_saw_reset && ctrl_wait_cycles > 4 * CTRL_ACK_MAX) begin
@@ -826,11 +839,106 @@ module wds_tb;
         end
       end
       CTRL_HOLD: ctrl_start();
-      default: ctrl_start();
+      default: begin
+        status_poll_queue();
+        ctrl_start();
+      end
     endcase
   endfunction
 
   always @(negedge cfg_clk) cfg_step();
+
+  // ===========================================================================
+  // Status snapshot timing
+  // ===========================================================================
+
+  // The status registers load a snapshot on the synchronized request edge,
+  // two or three cfg_clk edges after the core took it, so a read acknowledged
+  // on edge A shows the core of a time before A - 2 cfg_clk periods, and of
+  // at most 16 periods before A. Once idle, the core stays idle until a beat
+  // is sampled, so an idle snapshot opens an interval that the next beat ends.
+  realtime     owner_since [$];
+  logic [1:0]  owner_value [$];
+  realtime     reset_low_ns;
+  realtime     beat_ns;
+  realtime     idle_from;
+  realtime     idle_until;
+  bit          idle_known;
+  bit          idle_open;
+  bit          status_poll;
+  int          snapshot_checks;
+
+  function automatic void beat_record();
+    beat_ns = $realtime + core_half_ns;
+    if (idle_open) idle_until = beat_ns;
+    idle_open = 1'b0;
+  endfunction
+
+  function automatic void idle_check(input bit seen, input realtime acked);
+    realtime newest;
+    realtime oldest;
+    newest = acked - SNAPSHOT_MIN_CFG * 2.0 * CFG_HALF_NS;
+    oldest = acked - SNAPSHOT_MAX_CFG * 2.0 * CFG_HALF_NS;
+    if (!seen && idle_known && oldest >= idle_from && (idle_open || newest <= idle_until))
+      fail("STATUS idle 0 while the core was idle from 2 to 16 cfg_clk cycles before the acknowledge");
+    if (seen && !idle_open && beat_ns < oldest) begin
+      idle_known = 1'b1;
+      idle_open = 1'b1;
+      idle_from = newest;
+    end
+  endfunction
+
+  function automatic void owner_record();
+    realtime edge_ns;
+    edge_ns = $realtime - core_half_ns;
+    if (core_rst_n !== 1'b1 || cfg_rst_n !== 1'b1) begin
+      reset_low_ns = $realtime;
+      idle_known = 1'b0;
+      idle_open = 1'b0;
+    end
+    if (owner_value.size() == 0 || seq_release_ready !== owner_value[$]) begin
+      owner_since.push_back(edge_ns);
+      owner_value.push_back(seq_release_ready);
+    end
+    while (owner_since.size() > 1 && owner_since[1] < $realtime - HISTORY_NS) begin
+      void'(owner_since.pop_front());
+      void'(owner_value.pop_front());
+    end
+  endfunction
+
+  function automatic void snapshot_check(input logic [2:0] seen);
+    realtime acked;
+    realtime ended;
+    bit      found;
+    acked = $realtime - CFG_HALF_NS;
+    if (acked - reset_low_ns < SNAPSHOT_SETTLE) begin
+      idle_known = 1'b0;
+      idle_open = 1'b0;
+      return;
+    end
+    idle_check(seen[2], acked);
+    found = 1'b0;
+    for (int i = 0; i < owner_since.size(); i++) begin
+      ended = (i + 1 < owner_since.size()) ? owner_since[i + 1] : $realtime;
+      if (owner_value[i] === seen[1:0] && owner_since[i] < acked - SNAPSHOT_MIN_CFG * 2.0 * CFG_HALF_NS &&
+          ended > acked - SNAPSHOT_MAX_CFG * 2.0 * CFG_HALF_NS)
+        found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("STATUS owners %b were not the state 2 to 16 cfg_clk cycles before the acknowledge", seen[1:0]));
+    snapshot_checks++;
+  endfunction
+
+  function automatic void status_poll_queue();
+    ctrl_request_t request;
+    if (!status_poll || ctrl_queue.size() != 0) return;
+    request.we = 1'b0;
+    request.addr = ADDR_STATUS;
+    request.wdata = 32'h0;
+    request.hold = 1'b0;
+    request.id = ++ctrl_next_id;
+    ctrl_queue.push_back(request);
+  endfunction
 
   // ===========================================================================
   // Register access
@@ -1019,9 +1127,10 @@ module wds_tb;
   task automatic pass();
     core_wait(8);
     if (finished) return;
-    if (read_checks == 0) fail("no read data was checked");
+    if (read_checks == 0 && !test_mode) fail("no read data was checked");
     finished = 1;
-    $display("reads %0d, handovers %0d, beats %0d, credits returned %0d", reads_issued, handovers, beats_sent, credit_pulses);
+    $display("reads %0d, handovers %0d, beats %0d, credits returned %0d, snapshots checked %0d", reads_issued, handovers,
+             beats_sent, credit_pulses, snapshot_checks);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1051,6 +1160,7 @@ module wds_tb;
     plan_mode = PLAN_WORKLOAD;
     dma_junk_idle = 1'b0;
     initial_reset();
+    status_poll = 1'b1;
     release_through(0);
     previous = 0;
     while (done_ptr < tile_count) begin
@@ -1065,7 +1175,9 @@ module wds_tb;
       if (interval > fill_max) fill_max = interval;
     end
     if (rise_cyc.size() < 8) fail("too few halves for a steady state");
+    status_poll = 1'b0;
     $display("FIGURE half_fill_cycles %0d", fill_max);
+    if (fill_max > HALF_FILL_LIMIT) fail($sformatf("half filled in %0d cycles, limit %0d", fill_max, HALF_FILL_LIMIT));
     quiet_checks("workload");
     pass();
   endtask
@@ -1089,6 +1201,7 @@ module wds_tb;
       latency = rise_cyc[s / 2] - rise_eot_edge[s / 2];
       $display("ingress latency %0d cycles", latency);
       if (latency > ingress_max) ingress_max = latency;
+      if (latency > INGRESS_LIMIT) fail($sformatf("ingress latency %0d cycles, limit %0d", latency, INGRESS_LIMIT));
       wait_checked(s + 1);
     end
 
@@ -1118,12 +1231,16 @@ module wds_tb;
     release_delay_max = 3;
     unowned_read_percent = 5;
     initial_reset();
+    status_poll = 1'b1;
     release_through(0);
     wait_checked(0);
     reg_expect(ADDR_ERROR, 32'h0, "after good tiles: ERROR");
     accumulated = '0;
     for (int s = 1; s < segment_count; s++) begin
       dma_gap_percent = 25 * $urandom_range(3);
+
+      // The first beat at any phase of the status snapshot loop
+      core_wait($urandom_range(40));
       release_through(s);
       wait_idle($sformatf("segment %0d", s));
       cfg_wait(ERROR_WAIT_CFG);
@@ -1170,6 +1287,7 @@ module wds_tb;
     dma_gap_percent = 5;
     unowned_read_percent = 5;
     initial_reset();
+    status_poll = 1'b1;
     release_through(0);
     wait (credits == 0 && beats_sent > CREDITS);
     core_wait(200);
@@ -1180,6 +1298,7 @@ module wds_tb;
     ready_mode = READY_DELAYED;
     ready_delay_max = 8;
     wait_checked(0);
+    status_poll = 1'b0;
     quiet_checks("sets");
     pass();
   endtask
@@ -1196,6 +1315,7 @@ module wds_tb;
     seq_junk = 1'b1;
     seq_hold = 1'b1;
     initial_reset();
+    status_poll = 1'b1;
     release_through(0);
     wait (owned[0] && owned[1]);
     wait (credits == 0);
@@ -1212,6 +1332,7 @@ module wds_tb;
     release_delay_max = 2;
     plan_mode = PLAN_ALL;
     wait_checked(0);
+    status_poll = 1'b0;
     quiet_checks("backpressure");
     pass();
   endtask
@@ -1443,6 +1564,47 @@ module wds_tb;
     pass();
   endtask
 
+  // Test mode: the core_rst_n pin acts on the next core_clk edge
+  task automatic core_reset_now(input string what);
+    #(0.1);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(0.1);
+    if (dma_credit !== 1'b0 || seq_fill_valid !== 2'b00 || seq_release_ready !== 2'b00)
+      fail({"test mode: core outputs not reset on the first edge after core_rst_n fell, ", what});
+    #(RESET_MIN_NS);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic run_test_mode();
+    test_mode = 1'b1;
+    ready_mode = READY_DELAYED;
+    ready_delay_max = 4;
+    seq_hold = 1'b1;
+    initial_reset();
+
+    // With a half owned by the sequencer
+    release_through(0);
+    wait (owned[0]);
+    @(negedge core_clk);
+    if (seq_release_ready !== 2'b01) fail("test mode: half 0 not owned");
+    core_reset_now("half owned");
+    seq_hold = 1'b0;
+
+    // In the initial credit burst
+    for (int round = 0; round < 3; round++) begin
+      wait_credits(8 + 30 * round);
+      @(negedge core_clk);
+      if (dma_credit !== 1'b1) fail("test mode: no credit burst after the core reset");
+      core_reset_now("credit burst");
+    end
+    wait_credits(CREDITS);
+    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, STATUS_QUIET, 32, "test mode: STATUS");
+    reg_expect(ADDR_ID, ID_VALUE, "test mode: ID");
+    expect_all_credits("test mode");
+    pass();
+  endtask
+
   // Both resets at minimum length, swept over a CTRL write round trip
   task automatic run_both_resets();
     int round_trip;
@@ -1568,6 +1730,14 @@ module wds_tb;
     probe_cyc = 0;
     probe_old = '0;
     read_latency_max = 0;
+    reset_low_ns = 0.0;
+    beat_ns = 0.0;
+    idle_from = 0.0;
+    idle_until = 0.0;
+    idle_known = 1'b0;
+    idle_open = 1'b0;
+    status_poll = 1'b0;
+    snapshot_checks = 0;
     core_low_cycles = 0;
     core_high_cycles = 0;
     ctrl_state = CTRL_IDLE;
@@ -1605,6 +1775,7 @@ module wds_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "both_resets":  run_both_resets();
+      "test_mode":    run_test_mode();
       default:        fail({"unknown test ", test});
     endcase
   end
