@@ -31,7 +31,8 @@ The figures below come from the RTL of commit `e881f99`: the placement of run 05
 | Signal layers | M1 to M7 | M2 to M7 set in the flow; not routed | |
 | Static IR drop | at most 3% per rail | not run | |
 | Cells | about 49,000 (ceiling 98,000) | 96,867 | run 04, synthesis |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 (second draw 26 of 30, 17 of 20) | `signoff run --only mutants`, commit `c011b78` |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | `signoff run --only coverage`, commit `c011b78` (not yet in CI) |
 
 ## Status
 
@@ -42,6 +43,10 @@ chains, routing layers).
 
 Open: the clock tree, routing, GDS and the full sign-off run; hold repair; the scan-enable buffer tree (its net
 reports a slew of about 140 ns after placement); coverage in CI; the scan shift simulation; gate-level simulation.
+Mutants that still survive and need a better test: a one-cycle delay in the aligner's shift carry
+(`shift_carry`), the FIFO read prefetch (`fifo_read`, which only delays credits), the control-word start
+(`control_start`, a crossing fault that zero-delay simulation cannot show) and a clock gate's test pin held low.
+The only uncovered RTL is the carry into the upper half of the tile counter, which needs 65,536 tiles.
 The cell count is about twice the first estimate (see `runs/01_first_synthesis.rst`), with `LANES` kept at 4.
 
 ## Use
