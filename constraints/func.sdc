@@ -13,7 +13,13 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 # Functional mode: scan and the test bypasses are off.
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# Sign-off holds the scan enable low. Implementation reads this file with
+# WDS_SCAN_FREE at 1 and leaves it free, so that the enable net gets a buffer
+# tree and the shift paths get hold repair (sign-off manual, "closing", Scan).
+if {![info exists ::env(WDS_SCAN_FREE)] || $::env(WDS_SCAN_FREE) != 1} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Derates

@@ -20,6 +20,9 @@ export SDC_FILE        = $(WDS_ROOT)/constraints/func.sdc
 # The flow unsets SDC_FILE after synthesis; the clock tree hook reads this one.
 export WDS_SDC_FILE    = $(SDC_FILE)
 
+# The constraints leave the scan enable free for implementation (see there).
+export WDS_SCAN_FREE   = 1
+
 export NUM_CORES = 8
 export OR_SEED   = 7
 

@@ -353,13 +353,29 @@ def data_source(iterm):
     return None
 
 
+def source_port(net):
+    """Port behind a net, through buffers and inverters."""
+    for _ in range(16):
+        if net is None:
+            return ""
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        source = driver(net)
+        if source is None:
+            return ""
+        iterm = single_input(source.getInst())
+        if iterm is None:
+            return ""
+        net = iterm.getNet()
+    return ""
+
+
 def passes(inst, iterm):
     """Whether a scan path goes on through the cell: a buffer, an inverter or the scan_en gate."""
     if inst.getMaster().getName().startswith("SDFH"):
         return False
     others = [pin for pin in inst.getITerms() if pin.isInputSignal() and pin.getMTerm().getName() != iterm.getMTerm().getName()]
-    return all(pin.getNet() is not None and any(bterm.getName() == "scan_en" for bterm in pin.getNet().getBTerms())
-               for pin in others)
+    return all(source_port(pin.getNet()) == "scan_en" for pin in others)
 
 
 def scan_loads(net):
