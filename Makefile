@@ -54,5 +54,7 @@ signoff: flow-final
 	$(SIGNOFF) -j $(JOBS) --out build/signoff/wds
 	$(MAKE) own-checks
 
+handoff: flow-handoff
+
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/handoff

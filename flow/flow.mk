@@ -11,6 +11,13 @@ FLOW_LOG    = $(FLOW_BUILD)/logs/asap7/wds/base
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin; the flops must map to DFFHQN for the scan swap.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# From the clock tree on, hold repair may use the kit's delay cells (HB*),
+# which give about 40 ps at FF against 13 ps of a BUFx2 for 1.4 times the
+# area. The platform's *xp* pattern bars them, so these stages name the other
+# *xp* cells by their first letters.
+FLOW_DONT_USE_LATE = *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 comma := ,
 empty :=
 space := $(empty) $(empty)
@@ -20,15 +27,16 @@ space := $(empty) $(empty)
 # inputs rebuild a stage.
 FLOW_STAMPS := $(shell python3 scripts/stamps.py restore >&2)
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	WDS_BUILD=$(FLOW_BUILD) \
-	WDS_RTL=$(FLOW_RTL) \
-	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	WDS_RTL=$(FLOW_RTL)
+ORFS      = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_LATE = $(ORFS_BASE) DONT_USE_CELLS="$(strip $(FLOW_DONT_USE_LATE))"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-route flow-final \
-	flow-check flow-timing flow-image flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-final \
+	flow-check flow-timing flow-image flow-handoff flow-clean
 
 # ------------------------------------------------------------------------------
 # Floorplan scripts
@@ -43,6 +51,17 @@ $(FLOW_FLOORPLAN): flow/floorplan.py
 # Stages
 # ------------------------------------------------------------------------------
 
+# ORFS does not follow the hook scripts, so a stage whose hooks are newer than
+# its database is removed, and make builds it and what follows again.
+FLOW_CTS_HOOKS   = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl
+FLOW_ROUTE_HOOKS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
+FLOW_FINAL_HOOKS = flow/hooks/pre_final_report.tcl
+
+define flow_stale
+	@if [ -f $(FLOW_ODB)/$(1) ] && [ -n "$$(find $(2) -newer $(FLOW_ODB)/$(1))" ]; then \
+		echo "flow: $(2) changed, $(1) is built again"; rm -f $(FLOW_ODB)/$(1); fi
+endef
+
 flow-synth:
 	$(ORFS) synth
 	mkdir -p $(FLOW_LOG)
@@ -54,20 +73,27 @@ flow-floorplan: $(FLOW_FLOORPLAN) flow-synth
 	$(ORFS) floorplan
 
 flow-global-place: flow-floorplan
+	$(call flow_stale,3_3_place_gp.odb,flow/scan_stitch.tcl)
 	$(ORFS) $(FLOW_ODB)/3_3_place_gp.odb
 
 flow-place: flow-floorplan
+	$(call flow_stale,3_3_place_gp.odb,flow/scan_stitch.tcl)
 	$(ORFS) place
-	python3 scripts/stamps.py record
+	python3 scripts/stamps.py record --exclude $(FLOW_CTS_HOOKS) $(FLOW_ROUTE_HOOKS) $(FLOW_FINAL_HOOKS)
 
 flow-cts: flow-place
-	$(ORFS) cts
+	$(call flow_stale,4_1_cts.odb,$(FLOW_CTS_HOOKS) flow/config.mk flow/flow.mk)
+	$(ORFS_LATE) cts
+	python3 scripts/stamps.py record --only $(FLOW_CTS_HOOKS)
 
-flow-route: flow-cts
-	$(ORFS) route
+flow-global-route: flow-cts
+	$(ORFS_LATE) grt
+
+flow-route: flow-global-route
+	$(ORFS_LATE) route
 
 flow-final: flow-route
-	$(ORFS) finish
+	$(ORFS_LATE) finish
 	python3 scripts/stamps.py record
 
 # ------------------------------------------------------------------------------
@@ -93,6 +119,27 @@ flow-image: flow-place
 		| openroad -no_splash -no_init -exit > $(FLOW_LOG)/3_image.log 2>&1
 	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/placed.def \
 		-rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) -rd png=$(FLOW_BUILD)/placed.png
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+HANDOFF_DIR     = $(CURDIR)/build/handoff
+HANDOFF_CORNERS = slow fast
+
+# Each corner's timing view comes from a session of its own. The views read
+# the functional constraints as sign-off does, with the scan enable held.
+flow-handoff: flow-final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
+	grep -v "^set_driving_cell" constraints/func.sdc > $(FLOW_BUILD)/handoff_view.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_$(corner) CORNERS=$(corner) WDS_SCAN_FREE=0 \
+		WDS_HANDOFF_ODB=$(FLOW_ODB)/6_final.odb WDS_HANDOFF_SPEF=$(FLOW_ODB)/6_final.spef \
+		WDS_HANDOFF_SDC=$(FLOW_BUILD)/handoff_view.sdc WDS_HANDOFF_DIR=$(HANDOFF_DIR) &&) true
+	cp $(FLOW_ODB)/6_final.gds $(HANDOFF_DIR)/wds.gds
+	cp $(FLOW_ODB)/6_final.spef $(HANDOFF_DIR)/wds.spef
+	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
+	ls -l $(HANDOFF_DIR)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

@@ -6,9 +6,9 @@ PYTHON         ?= python3
 CHECKS_BUILD   ?= build/checks
 CHECKS_RESULTS  = $(or $(FLOW_ODB),build/flow/results/asap7/wds/base)
 
-.PHONY: own-checks xcheck vt-mix
+.PHONY: own-checks xcheck vt-mix scan-shift port-clocks
 
-own-checks: xcheck vt-mix
+own-checks: xcheck vt-mix scan-shift port-clocks
 
 # ------------------------------------------------------------------------------
 # Outputs after reset, four-state
@@ -30,3 +30,33 @@ vt-mix:
 	rm -f $(CHECKS_BUILD)/vt_mix_placed.txt
 	$(if $(VT_MIX_ODB),openroad -no_splash -no_init -exit -python scripts/vt_mix.py --odb $(VT_MIX_ODB) \
 		--out $(CHECKS_BUILD)/vt_mix_placed.txt,@echo "vt_mix: no placed database in $(CHECKS_RESULTS), placed count not run")
+
+# ------------------------------------------------------------------------------
+# Clock arrival at the port registers
+# ------------------------------------------------------------------------------
+
+# The routed database is read with its extracted parasitics, the tree's
+# database with the placement estimate.
+PORT_CLOCKS_ODB  = $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,4_cts.odb 6_final.odb)))
+PORT_CLOCKS_SPEF = $(if $(filter %6_final.odb,$(PORT_CLOCKS_ODB)),$(CHECKS_RESULTS)/6_final.spef)
+
+port-clocks:
+	@test -n "$(PORT_CLOCKS_ODB)" || (echo "port_clocks: no database after the clock tree in $(CHECKS_RESULTS)"; false)
+	mkdir -p $(CHECKS_BUILD)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_clocks.tcl RUN_LOG_NAME_STEM=7_port_clocks WDS_SCAN_FREE=0 \
+		WDS_CLOCKS_ODB=$(abspath $(PORT_CLOCKS_ODB)) WDS_CLOCKS_SPEF=$(if $(PORT_CLOCKS_SPEF),$(abspath $(PORT_CLOCKS_SPEF))) \
+		WDS_CLOCKS_SDC=$(CURDIR)/constraints/func.sdc WDS_CLOCKS_FIGURE=$(abspath $(CHECKS_BUILD))/port_clocks.txt
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# The chains exist from global placement on, so the check reads the latest
+# stage that the flow has written.
+SCAN_SHIFT_ODB = $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,3_3_place_gp.odb 3_place.odb 4_cts.odb \
+	5_route.odb 6_final.odb)))
+
+scan-shift:
+	$(if $(SCAN_SHIFT_ODB),,$(error scan_shift: no placed database in $(CHECKS_RESULTS)))
+	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(SCAN_SHIFT_ODB) --out $(CHECKS_BUILD)/scan_shift \
+		--figure $(CHECKS_BUILD)/scan_shift.txt

@@ -35,17 +35,30 @@ def main():
     parser.add_argument("action", choices=["record", "restore"])
     parser.add_argument("--root", default=".")
     parser.add_argument("--store", default="build/stamps.json")
+    parser.add_argument("--only", nargs="*", default=None, help="record just these files")
+    parser.add_argument("--exclude", nargs="*", default=[], help="record all but these files")
     args = parser.parse_args()
 
     store = os.path.join(args.root, args.store)
     files = tracked_files(args.root)
 
     if args.action == "record":
-        table = {name: digest(os.path.join(args.root, name)) for name in files}
+        # A stage records only the inputs that it has read, so that the hooks
+        # of a later stage keep their new date until that stage has run.
+        table = {}
+        if os.path.exists(store):
+            with open(store) as handle:
+                table = json.load(handle)
+        chosen = [name for name in files if name not in args.exclude]
+        if args.only is not None:
+            chosen = [name for name in files if name in args.only]
+        for name in args.exclude:
+            table.pop(name, None)
+        table.update({name: digest(os.path.join(args.root, name)) for name in chosen})
         os.makedirs(os.path.dirname(store), exist_ok=True)
         with open(store, "w") as handle:
             json.dump(table, handle, indent=0, sort_keys=True)
-        print(f"stamps: recorded {len(table)} files")
+        print(f"stamps: recorded {len(chosen)} files")
         return 0
 
     if not os.path.exists(store):

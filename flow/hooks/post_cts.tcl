@@ -2,8 +2,10 @@
 # post_cts.tcl  Macro clocks on the register tree, budgets, repair
 # ==============================================================================
 
-# Each macro clock pin joins the leaf net of its clock's tree, one that clocks
-# registers directly and not through a clock gate, with a pin nearest to it.
+# Each macro gets a clock buffer of its own beside its clock pins, fed from the
+# net that feeds the nearest leaf buffer of its clock's register tree, so that
+# the macro is clocked at the registers' leaf level. A pin hung straight on a
+# leaf net was clocked up to 250 ps after the registers through the long wire.
 set block [ord::get_db_block]
 
 proc wds_leaf_nets {root} {
@@ -30,28 +32,48 @@ proc wds_leaf_nets {root} {
   return $leaves
 }
 
+set macro_pins {}
 foreach entry $::wds_macro_clocks {
   lassign $entry inst_name pin_name net_name
+  dict lappend macro_pins [list $inst_name $net_name] $pin_name
+}
+
+set count 0
+dict for {key pin_names} $macro_pins {
+  lassign $key inst_name net_name
   set inst [$block findInst $inst_name]
   set root [$block findNet $net_name]
   if {$root eq "NULL"} { error "post_cts: clock net $net_name is gone" }
-  set leaves [wds_leaf_nets $root]
-  if {![llength $leaves]} { error "post_cts: $net_name has no leaf net that clocks registers" }
-  set pin_box [[$inst findITerm $pin_name] getBBox]
+  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
   set best ""
   set best_distance 1e18
-  foreach net $leaves {
+  foreach net [wds_leaf_nets $root] {
     foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
       lassign [[$iterm getInst] getLocation] bx by
       set distance [expr {abs($bx - $px) + abs($by - $py)}]
-      if {$distance < $best_distance} { set best $net; set best_distance $distance }
+      if {$distance < $best_distance} { set best [$iterm getInst]; set best_distance $distance }
     }
   }
-  [$inst findITerm $pin_name] connect $best
-  puts "post_cts: $inst_name/$pin_name on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest pin"
+  if {$best eq ""} { error "post_cts: $net_name has no leaf buffer that clocks registers" }
+  set feed [[$best findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$count"]
+  set buffer_net [odb::dbNet_create $block "clknet_macro_$count"]
+  $buffer_net setSigType CLOCK
+  $buffer setLocation $px $py
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $buffer_net
+  foreach pin_name $pin_names { [$inst findITerm $pin_name] connect $buffer_net }
+  puts "post_cts: $inst_name/[join $pin_names /] on clkbuf_macro_$count, fed as [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
+  incr count
 }
+global_connect
+detailed_placement
 
 # Port delays count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again before repair.
