@@ -60,6 +60,7 @@
       "+test=sets",
       "+test=backpressure",
       "+test=ctrl",
+      "+test=ctrl +core_period_ns=3",
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=both_resets",

@@ -82,15 +82,17 @@ flow-place: flow-floorplan
 	python3 scripts/stamps.py record --exclude $(FLOW_CTS_HOOKS) $(FLOW_ROUTE_HOOKS) $(FLOW_FINAL_HOOKS)
 
 flow-cts: flow-place
-	$(call flow_stale,4_1_cts.odb,$(FLOW_CTS_HOOKS) flow/config.mk flow/flow.mk)
+	$(call flow_stale,4_1_cts.odb,$(FLOW_CTS_HOOKS))
 	$(ORFS_LATE) cts
 	python3 scripts/stamps.py record --only $(FLOW_CTS_HOOKS)
 
 flow-global-route: flow-cts
 	$(ORFS_LATE) grt
 
+# Detailed routing takes most of the run and scales with threads, so it has
+# twelve of the machine's fifteen cores, a fixed count so that runs repeat.
 flow-route: flow-global-route
-	$(ORFS_LATE) route
+	$(ORFS_LATE) route NUM_CORES=12
 
 flow-final: flow-route
 	$(ORFS_LATE) finish

@@ -37,7 +37,7 @@ vt-mix:
 
 # The routed database is read with its extracted parasitics, the tree's
 # database with the placement estimate.
-PORT_CLOCKS_ODB  = $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,4_cts.odb 6_final.odb)))
+PORT_CLOCKS_ODB  = $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,4_cts.odb 5_1_grt.odb 6_final.odb)))
 PORT_CLOCKS_SPEF = $(if $(filter %6_final.odb,$(PORT_CLOCKS_ODB)),$(CHECKS_RESULTS)/6_final.spef)
 
 port-clocks:

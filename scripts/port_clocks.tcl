@@ -4,8 +4,9 @@
 
 # Run through ORFS with CORNERS = slow fast: make ... run RUN_SCRIPT=this file,
 # with WDS_CLOCKS_ODB, WDS_CLOCKS_SDC and WDS_CLOCKS_FIGURE set, and
-# WDS_CLOCKS_SPEF to read extracted parasitics in place of the placement
-# estimate. WDS_CLOCKS_SKEW_PS sets the skew budget within an interface.
+# WDS_CLOCKS_SPEF to read extracted parasitics in place of the estimate from
+# global or placement routes. WDS_CLOCKS_SKEW_PS sets the skew budget within
+# an interface.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WDS_CLOCKS_ODB)
@@ -16,6 +17,8 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(WDS_CLOCKS_SPEF)] && $::env(WDS_CLOCKS_SPEF) ne ""} {
   foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(WDS_CLOCKS_SPEF) }
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

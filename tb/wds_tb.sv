@@ -29,6 +29,7 @@ module wds_tb;
   localparam int          ERROR_WAIT_CFG   = 20;
   localparam int          HANG_CYCLES      = 5000;
   localparam int          INGRESS_LIMIT    = 14;
+  localparam int          INGRESS_EDGES    = 10;
   localparam int          HALF_FILL_LIMIT  = 256;
   localparam int          SNAPSHOT_MIN_CFG = 2;
   localparam int          SNAPSHOT_MAX_CFG = 16;
@@ -329,6 +330,7 @@ module wds_tb;
   bit          isolated_reads;
   bit          seq_hold;
   bit          seq_junk;
+  bit          test_mode_reads;
   int          workload_skip;
 
   bit          owned          [2];
@@ -512,13 +514,16 @@ module wds_tb;
   endfunction
 
   function automatic void read_check();
+    bit arrived;
+    arrived = 1'b0;
     while (read_pipe.size() > 0 && read_pipe[0].due == cyc) begin
       rd_model = read_pipe[0].value;
       rd_model_valid = read_pipe[0].valid;
+      arrived = 1'b1;
       void'(read_pipe.pop_front());
     end
-    // Test mode opens the read register's clock gate, so rd_data does not hold
-    if (rd_model_valid && !test_mode) begin
+    // Test mode opens the read register's clock gate, so rd_data holds a read for one cycle only
+    if (rd_model_valid && (!test_mode || (test_mode_reads && arrived))) begin
       if (rd_data !== rd_model)
         fail($sformatf("rd_data %h, expected %h", rd_data, rd_model));
       read_checks++;
@@ -1202,6 +1207,7 @@ module wds_tb;
       $display("ingress latency %0d cycles", latency);
       if (latency > ingress_max) ingress_max = latency;
       if (latency > INGRESS_LIMIT) fail($sformatf("ingress latency %0d cycles, limit %0d", latency, INGRESS_LIMIT));
+      if (latency != INGRESS_EDGES) fail($sformatf("ingress latency %0d cycles, the pipeline has %0d edges", latency, INGRESS_EDGES));
       wait_checked(s + 1);
     end
 
@@ -1580,14 +1586,30 @@ module wds_tb;
     test_mode = 1'b1;
     ready_mode = READY_DELAYED;
     ready_delay_max = 4;
-    seq_hold = 1'b1;
+    dma_junk_idle = 1'b0;
     initial_reset();
 
-    // With a half owned by the sequencer
+    // Palette copies load on every edge: blocks 4 to 7 take the palette of the beat on the port
+    test_mode_reads = 1'b1;
     release_through(0);
-    wait (owned[0]);
+    wait_sent();
+    core_wait(64);
+    // Idle port data with another palette
+    dma_data = beat_mem[beat_ptr][255:0];
+    core_wait(16);
+    release_through(1);
+    wait_checked(1);
+    core_wait(READ_LATENCY + 1);
+    if (read_checks < WORDS_PER_TILE) fail("test mode: tile words not read");
+    test_mode_reads = 1'b0;
+    dma_junk_idle = 1'b1;
+
+    // With a half owned by the sequencer
+    seq_hold = 1'b1;
+    release_through(2);
+    wait (owned[1]);
     @(negedge core_clk);
-    if (seq_release_ready !== 2'b01) fail("test mode: half 0 not owned");
+    if (seq_release_ready !== 2'b10) fail("test mode: half 1 not owned");
     core_reset_now("half owned");
     seq_hold = 1'b0;
 
@@ -1665,6 +1687,8 @@ module wds_tb;
     finished = 1'b0;
     core_half_ns = 0.937 / 2.0;
     if ($value$plusargs("period_ns=%f", period)) core_half_ns = period / 2.0;
+    // A slower core_clk makes the control round trip three cfg_clk edges instead of two
+    if ($value$plusargs("core_period_ns=%f", period)) core_half_ns = period / 2.0;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1715,6 +1739,7 @@ module wds_tb;
     isolated_reads = 1'b0;
     seq_hold = 1'b0;
     seq_junk = 1'b0;
+    test_mode_reads = 1'b0;
     workload_skip = 0;
     order_count = 0;
     handover_ptr = 0;
