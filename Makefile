@@ -44,7 +44,7 @@ coverage:
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_ODB)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-ci: model-test bench mutants flow-check early
+ci: model-test bench mutants coverage flow-check early
 
 # ------------------------------------------------------------------------------
 # Sign-off
