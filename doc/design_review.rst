@@ -46,7 +46,8 @@ following table.
        bank column's channel. The corner keeps ingress, header parser,
        aligner and extractors. Each region gets a density budget of at most
        50%, measured per region.
-     - Placed run, per-region density report (scripts). CI floorplan check.
+     - Runs 05 and 06 (regions 48.6, 41.0, 34.5 and 41.4%), region density
+       in the CI floorplan check (``make flow-check``).
    * - R2
      - Counting edges gives 13 for the ingress latency, and 14 with the INT4
        stage, which leaves no margin. Counted from ``dma_sot``, the header
@@ -127,13 +128,16 @@ following table.
      - Minor
      - The 15 core_clk chains are balanced to within 5%. The cfg_clk chain
        keeps its own length.
-     - Scan shift simulation through every chain. CI scan check.
+     - Scan shift simulation through every chain (``make scan-shift``, 16 of
+       16 chains, 846 or 847 flops and 98). Chain lengths in the CI floorplan
+       check.
    * - R10
      - The offset loop's 22 gate levels fit 700 ps only with LVT or SLVT
        cells, since an RVT full adder alone takes about 80 ps at SS.
      - Minor
      - The loop may use LVT and SLVT cells within the 35% SLVT limit.
-     - Placed run, timing at SS. Vt-mix script.
+     - Timing at SS in runs 05 to 08 and in sign-off, SLVT share in the CI
+       floorplan check and ``make vt-mix``.
    * - S1
      - Tiles within the 13-beat limit, of 40 empty zero-run blocks and then
        24 dense blocks, take 333 cycles a half with a three-beat payload

@@ -264,8 +264,20 @@ returns 128 initial credits, one a cycle. After that it returns one credit
 for each FIFO entry freed and one for each beat that bypassed the FIFO.
 Credits that fall due while credits are withheld (section 10) are counted
 and returned afterwards, one a cycle. No credit is lost. The DMA's counter
-plus the beats held in the block never exceeds 128. When the core is idle and
-no credit is withheld, the DMA's counter returns to 128.
+plus the beats whose credits are still to come never exceeds 128. When the
+core is idle and no credit is withheld, the DMA's counter returns to 128.
+
+A credit falls due on the edge on which its beat bypasses the FIFO or leaves
+it, and beats do so in the order in which they were sent. ``dma_credit`` is
+high in the cycle after the next edge, so the DMA samples the credit two edges
+after it fell due, unless earlier credits are still waiting. A beat sampled on
+edge E that finds the FIFO empty and the output register free bypasses the
+FIFO on edge E+1, and the DMA samples its credit on edge E+3. Any other beat
+is written into the FIFO on edge E+1. Beyond the FIFO, two beats can wait for
+the header parser, in the output register and in one register behind it. The
+entry at the head of the FIFO leaves it on every edge, except while two beats
+wait there and the parser takes none on that edge. A beat that follows a
+bypassed beat therefore has its credit sampled on edge E+4 at the latest.
 
 A beat sent without a credit is a protocol error of the DMA. The block's
 behaviour after one is not specified.

@@ -28,6 +28,9 @@ module wds_tb;
   localparam int          CTRL_ACK_MAX     = 12;
   localparam int          ERROR_WAIT_CFG   = 20;
   localparam int          HANG_CYCLES      = 5000;
+  localparam int          CREDIT_BYPASS    = 3;
+  localparam int          CREDIT_FOLLOW    = 4;
+  localparam int          CFG_RESET_REACH  = 8;
   localparam int          INGRESS_LIMIT    = 14;
   localparam int          INGRESS_EDGES    = 10;
   localparam int          HALF_FILL_LIMIT  = 256;
@@ -286,6 +289,54 @@ module wds_tb;
 
   bit debug;
 
+  // ===========================================================================
+  // Credit scoreboard
+  // ===========================================================================
+
+  // Credits are returned in beat order, so past the 128 initial credits the
+  // n-th credit since a core reset belongs to the n-th beat. Latencies count
+  // edges from the beat's own edge to the edge that samples its credit.
+  int          beat_cycles [$];
+  int          reset_pulses;
+  bit          previous_bypass;
+  int          previous_credit_cyc;
+  int          cfg_low_cyc;
+  int          credit_matches;
+  int          bypass_follows;
+
+  function automatic void credit_reset();
+    beat_cycles.delete();
+    reset_pulses = 0;
+    previous_bypass = 1'b0;
+  endfunction
+
+  function automatic void credit_match();
+    int  latency;
+    bit  withheld;
+    reset_pulses++;
+    if (reset_pulses <= CREDITS) return;
+    if (beat_cycles.size() == 0) begin
+      fail("credit returned with no beat outstanding");
+      return;
+    end
+    latency = int'(cyc) - beat_cycles.pop_front();
+    if (latency < CREDIT_BYPASS)
+      fail($sformatf("credit sampled %0d edges after its beat, before the beat could leave the FIFO", latency));
+
+    // Credits are withheld from a few cycles after cfg_rst_n falls, so a pulse
+    // near the earlier credit leaves the bound unchecked
+    withheld = cfg_low_cyc + CFG_RESET_REACH >= previous_credit_cyc;
+    if (previous_bypass && !withheld) begin
+      if (latency > CREDIT_FOLLOW)
+        fail($sformatf("credit sampled %0d edges after a beat that follows a bypassed beat, limit %0d", latency,
+                       CREDIT_FOLLOW));
+      bypass_follows++;
+    end
+    previous_bypass = (latency == CREDIT_BYPASS);
+    previous_credit_cyc = int'(cyc);
+    credit_matches++;
+  endfunction
+
   function automatic void dma_step();
     logic [7:0] flags;
     if (dma_credit === 1'b1) begin
@@ -293,6 +344,7 @@ module wds_tb;
       credit_pulses++;
       last_credit_cyc = cyc;
       if (credits > CREDITS) fail($sformatf("%0d credits outstanding, more than %0d", credits, CREDITS));
+      credit_match();
     end
     if (beat_ptr < beat_limit && credits > 0 && $urandom_range(99) >= dma_gap_percent) begin
       flags = beat_flags(beat_ptr);
@@ -303,6 +355,7 @@ module wds_tb;
       dma_data = beat_mem[beat_ptr][255:0];
       if (flags[FLAG_EOT]) last_eot_edge = cyc + 1;
       beat_record();
+      beat_cycles.push_back(int'(cyc));
       credits--;
       if (debug) $display("%0d beat %0d flags %h credits %0d", cyc, beat_ptr, flags, credits);
       beat_ptr++;
@@ -647,11 +700,13 @@ module wds_tb;
     if (!armed) return;
     if (scan_out !== 16'h0000) fail("scan_out not tied low");
     owner_record();
+    if (cfg_rst_n !== 1'b1) cfg_low_cyc = int'(cyc);
 
     // Core reset
     if (core_rst_n !== 1'b1) begin
       if (core_low_cycles == 0) begin
         credits = 0;
+        credit_reset();
         handovers_since_reset = 0;
         sequencer_reset();
         forget_buffer();
@@ -1136,6 +1191,7 @@ module wds_tb;
     finished = 1;
     $display("reads %0d, handovers %0d, beats %0d, credits returned %0d, snapshots checked %0d", reads_issued, handovers,
              beats_sent, credit_pulses, snapshot_checks);
+    $display("credits matched to beats %0d, after a bypass %0d", credit_matches, bypass_follows);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1729,6 +1785,11 @@ module wds_tb;
     beats_sent = 0;
     credit_pulses = 0;
     last_credit_cyc = 0;
+    previous_credit_cyc = 0;
+    cfg_low_cyc = 0;
+    credit_matches = 0;
+    bypass_follows = 0;
+    credit_reset();
     ready_mode = READY_ALWAYS;
     plan_mode = PLAN_WRITTEN;
     ready_delay_max = 0;
