@@ -35,8 +35,8 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS      = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_LATE = $(ORFS_BASE) DONT_USE_CELLS="$(strip $(FLOW_DONT_USE_LATE))"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-final \
-	flow-check flow-timing flow-image flow-handoff flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-eco flow-final \
+	flow-check flow-timing flow-image flow-picture flow-handoff flow-clean
 
 # ------------------------------------------------------------------------------
 # Floorplan scripts
@@ -94,7 +94,18 @@ flow-global-route: flow-cts
 flow-route: flow-global-route
 	$(ORFS_LATE) route NUM_CORES=12
 
-flow-final: flow-route
+# The ECO reads the routed database as the router left it, so a second run
+# repeats the same repair instead of adding to it.
+flow-eco: flow-route
+	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
+	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=12 \
+			WDS_ECO_IN=$(FLOW_ODB)/5_3_fillcell.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco_repair.odb && \
+		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route NUM_CORES=12 \
+			WDS_ECO_IN=$(FLOW_ODB)/5_4_eco_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco.odb && \
+		cp $(FLOW_ODB)/5_4_eco.odb $(FLOW_ODB)/5_route.odb; fi
+
+flow-final: flow-eco
 	$(ORFS_LATE) finish
 	python3 scripts/stamps.py record
 
@@ -121,6 +132,10 @@ flow-image: flow-place
 		| openroad -no_splash -no_init -exit > $(FLOW_LOG)/3_image.log 2>&1
 	klayout -zz -r scripts/layout_image.py -rd def=$(FLOW_BUILD)/placed.def \
 		-rd lefs=$(subst $(space),$(comma),$(strip $(FLOW_LEFS))) -rd png=$(FLOW_BUILD)/placed.png
+
+flow-picture: flow-final
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(FLOW_ODB)/6_final.gds \
+		-rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png=$(FLOW_BUILD)/routed.png
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -1,0 +1,28 @@
+# ==============================================================================
+# layout_picture.py  Routed GDS drawn to a PNG by KLayout
+# ==============================================================================
+
+# Run as: klayout -zz -r scripts/layout_picture.py -rd gds=G -rd lyp=L -rd png=P
+
+import pya
+
+WIDTH  = 1400
+HEIGHT = 950
+
+# Routing and grid metal only; the cells' own layers would hide the wiring
+SHOWN = {"M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
+
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(lyp)
+view.max_hier()
+for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), ("text-visible", "false")):
+    view.set_config(key, value)
+
+for layer in view.each_layer():
+    words = (layer.name or "").split()
+    layer.visible = len(words) == 5 and words[3] in SHOWN and words[4] == "drawing"
+
+view.zoom_fit()
+view.save_image(png, WIDTH, HEIGHT)
+print(f"layout_picture: {png}")
