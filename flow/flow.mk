@@ -95,7 +95,8 @@ flow-route: flow-global-route
 	$(ORFS_LATE) route NUM_CORES=12
 
 # The ECO reads the routed database as the router left it, so a second run
-# repeats the same repair instead of adding to it.
+# repeats the same repair instead of adding to it. It is not yet part of the
+# path to GDS: its detailed routing did not converge (see runs).
 flow-eco: flow-route
 	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
@@ -105,7 +106,7 @@ flow-eco: flow-route
 			WDS_ECO_IN=$(FLOW_ODB)/5_4_eco_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco.odb && \
 		cp $(FLOW_ODB)/5_4_eco.odb $(FLOW_ODB)/5_route.odb; fi
 
-flow-final: flow-eco
+flow-final: flow-route
 	$(ORFS_LATE) finish
 	python3 scripts/stamps.py record
 
