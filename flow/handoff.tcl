@@ -29,7 +29,7 @@ read_spef $::env(WDS_HANDOFF_SPEF)
 write_timing_model -library_name wds_$corner $out/wds_$corner.lib
 puts "handoff: wds_$corner.lib"
 
-if {$corner ne "slow"} { return }
+if {$corner ne "slow"} { exit }
 
 # ------------------------------------------------------------------------------
 # Abstract, netlist and pins

@@ -10,7 +10,8 @@ WIDTH  = 1400
 HEIGHT = 950
 
 # Routing and grid metal only; the cells' own layers would hide the wiring
-SHOWN = {"M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"}
+SHOWN = {"M2": 0x3060c0, "M3": 0xc03030, "M4": 0x30a040, "M5": 0xe09020, "M6": 0x8040b0, "M7": 0x202020,
+         "M8": 0x909090, "M9": 0xb0b0b0}
 
 view = pya.LayoutView()
 view.load_layout(gds, True)
@@ -22,6 +23,10 @@ for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"), (
 for layer in view.each_layer():
     words = (layer.name or "").split()
     layer.visible = len(words) == 5 and words[3] in SHOWN and words[4] == "drawing"
+    if layer.visible:
+        layer.fill_color = SHOWN[words[3]]
+        layer.frame_color = SHOWN[words[3]]
+        layer.dither_pattern = 5
 
 view.zoom_fit()
 view.save_image(png, WIDTH, HEIGHT)
