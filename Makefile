@@ -6,6 +6,7 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/wds.toml
 JOBS    ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all vectors model-test bench mutants coverage ci early own-checks signoff handoff clean
 
@@ -50,9 +51,12 @@ ci: model-test bench mutants coverage flow-check early
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# The project's own checks run whatever the verdict, and either failing fails
+# the target.
 signoff: flow-final
-	$(SIGNOFF) -j $(JOBS) --out build/signoff/wds
-	$(MAKE) own-checks
+	$(SIGNOFF) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds; verdict=$$?; \
+		$(MAKE) -k own-checks; checks=$$?; \
+		test $$verdict -eq 0 -a $$checks -eq 0
 
 handoff: flow-handoff
 

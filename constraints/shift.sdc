@@ -75,11 +75,12 @@ set_output_delay {*}$cfg_outside -min 0    $cfg_outputs
 
 # With test_mode high the synchronizers pass each reset pin straight to its
 # registers in both domains, so the tester drives it as a synchronous input.
+# Both clocks come from the tester's one clock in test mode, so the pin is
+# timed against core_clk alone; a second delay against cfg_clk would hold the
+# core registers to the cfg tree's earlier arrival.
 set reset_pins [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$core_outside -max 3000 $reset_pins
 set_input_delay {*}$core_outside -min 0    $reset_pins
-set_input_delay {*}$cfg_outside  -max 3000 -add_delay $reset_pins
-set_input_delay {*}$cfg_outside  -min 0    -add_delay $reset_pins
 
 # ------------------------------------------------------------------------------
 # Crossings between core_clk and cfg_clk
@@ -99,10 +100,14 @@ set status_held  [wds_objects cells *status_held*]
 # The crossings keep their functional bounds. Capture pulses one clock at a
 # time, so nothing is launched and caught across them on the same pulse and
 # they need no hold check; the two clock trees are not balanced to each other.
-set_max_delay 937 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_stages
-set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
-set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
-set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+# The bounds start at registers, because the reset pins, which reach the
+# reset synchronizers' first stages too, are tester inputs in these modes.
+set cfg_registers  [all_registers -clock cfg_clk -clock_pins]
+set core_registers [all_registers -clock core_clk -clock_pins]
+set_max_delay 937 -ignore_clock_latency -from $cfg_registers -to $first_stages
+set_false_path -hold -from $cfg_registers -to $first_stages
+set_max_delay 937 -ignore_clock_latency -from $core_registers -to $first_stages
+set_false_path -hold -from $core_registers -to $first_stages
 
 # Control word into the core, as in the functional mode.
 set_max_delay 937 -ignore_clock_latency -from $control_held -to [get_clocks core_clk]

@@ -248,10 +248,10 @@ file list is given by the Makefile.
 10 Status
 =========
 
-This section records the state of the design at commit e881f99, with the
-run that showed each figure. The design is not signed off: it has been placed
-but not routed, and no full sign-off run has been made. The final revision
-has not been started.
+This section records the state of the design at the first full sign-off run
+(run 09), on the layout of run 08, from the RTL of commit e881f99, which is
+the frozen base revision. The design is routed and streamed to GDS, and it is
+not signed off. The final revision has not been started.
 
 The items that are closed in the base revision are listed in the following
 table.
@@ -263,25 +263,29 @@ table.
    * - Item
      - State
    * - RTL, reference model and bench
-     - Full size at four lanes. The ten bench runs pass: half fill 256
-       cycles, read latency 3, ingress latency 10.
-   * - Mutants and four-state reset check
-     - 27 of 30 mutants killed, 19 of 20 in control. The four-state reset
-       simulation passes.
-   * - Constraints
-     - The modes func, shift and capture. The early sign-off checks pass on
-       the placed database.
-   * - Floorplan and placement
-     - The L outline of section 2 placed in run 05, 96,867 cells with 12,792
-       scan flops. Utilization 43.47%, region densities 48.3% (corner),
-       40.7% (west arm), 34.7% (south arm) and 41.2% (notch corner), 5.2%
-       SLVT. Setup slack at SS with ideal clocks -35.7 ps after global and
-       -40.2 ps after detailed placement, against -46.9 ps.
-   * - Scan chains
-     - 15 ``core_clk`` chains of 846 or 847 flops and one ``cfg_clk`` chain
-       of 98 flops, run 05, checked on the placed database
+     - Full size at four lanes. The twelve bench runs pass on the RTL and on
+       the final netlist: half fill 256 cycles, read latency 3, ingress
+       latency 10.
+   * - Mutants, coverage and four-state reset check
+     - 27 of 30 mutants caught, 20 of 20 in control, the three survivors
+       shown equivalent. Coverage 99.74% of lines and 99.65% of branches, in
+       CI. The four-state reset simulation passes.
+   * - Equivalence, structure, crossings
+     - Pass in sign-off (equivalence with ``scan_en`` at 0)
+   * - Floorplan, placement and scan
+     - Utilization 43.47% of the scan netlist, region densities 48.6, 41.0,
+       34.5 and 41.4%, SLVT 5.2%. Sixteen chains shift in simulation on the
+       routed netlist.
+   * - Routing, DRC, LVS, grid and IR drop
+     - No router violation, 875,579 um of wire on M2 to M7, DRC and LVS
+       pass, static drop 2.56% (17.9 mV) at 143.3 mW (an estimate, with the
+       macros' abstract models)
+   * - Hand-off views
+     - ``make handoff`` writes GDS, LEF, netlist, SPEF, SDC, pin table and a
+       Liberty view for each corner from the routed database
 
-The items that are still open are listed in the following table.
+The items that are still open are listed in the following table, and each
+stands in ``signoff/pending`` with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -289,23 +293,24 @@ The items that are still open are listed in the following table.
 
    * - Item
      - State
-   * - Slack after the clock tree
-     - Not measured. Placed slack (run 05) meets the target with ideal
-       clocks, and 14 hold endpoints fail before the tree.
-   * - Scan-enable buffer tree
-     - Not built. The scan-enable net reports a slew of about 140 ns after
-       placement (run 05) and needs its tree before the clock tree.
-   * - Clock tree, routing, hold repair and GDS
-     - Not run
-   * - Static IR drop and power
-     - Not run
-   * - Scan shift simulation and gate-level simulation
-     - Not run
-   * - Coverage in CI
-     - Not run
+   * - Setup at SS
+     - -67.4 ps on 202 endpoints, on the offset loop's fan-out to lane 3's
+       extractor. Met at TT and FF.
+   * - Hold
+     - -10.4 ps at FF in the functional mode (86 endpoints), -27.4 ps on the
+       reset pins in the test modes
+   * - Clock tree
+     - Register skew 162 ps at SS against the plan's 30 ps, insertion
+       369 ps, port registers up to 65.9 ps from the mean against 46.9 ps,
+       clock slew 183 ps at TT against 60 ps. The clock gates are clustered
+       like macros with long wires.
+   * - Slew of ``test_mode`` and scan-out buffers
+     - ``test_mode`` is not buffered (1.82 ns at its clock-gate pins), and
+       the scan outputs have no port buffer
+   * - ECO stage
+     - Its repair meets setup and hold in its own estimate, but the routing
+       of the repaired database did not converge (run 08)
    * - Ingress latency of held blocks
      - Open, listed as finding S3 of Kisangani-WDS Design Review
-   * - Full sign-off run and hand-off views
-     - Not run
    * - Final revision
      - Not started

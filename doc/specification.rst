@@ -990,7 +990,11 @@ The M8 strap pitch sets the largest term. Taking the other terms as fixed
 only about 90 um high. The tighter pitch gives the chip four straps of
 each rail an arm to land on. The planned drop of 5.3 mV leaves room for the
 standard-cell power to come out at four times its estimate. The measured drop
-comes from sign-off at the workload's activity.
+comes from sign-off at the workload's activity. The first full sign-off run
+(run 09) measured 143.3 mW, of which 99.6 mW are the macros as their
+typical-only Liberty gives them and 43.7 mW the standard cells, and a drop of
+17.9 mV (2.56%). Both figures are estimates, because the macro models are
+abstract.
 
 10.3 Share in the hierarchy
 ---------------------------

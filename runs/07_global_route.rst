@@ -77,3 +77,49 @@ result to the last track: the routing layers are set at the floorplan, so the
 setting had no effect at this stage, and M4 has the same resistance as M5
 in any case. The skew between clock-gate groups is the cause that is left,
 and a balancing step after the tree is being tried for the next pass.
+
+4 Balancing the clock-gate groups
+=================================
+
+A step after the tree measured each clock-gate group's mean latency with the
+tree's own estimate (clock wires as M5, placement parasitics) and delayed the
+early groups with BUFx2 cells in front of their gates, up to the latest
+group's mean (91 buffers). It was run on a copy of run 06 at 3 threads and
+routed globally there.
+
+.. list-table:: Balancing step against run 06, SS
+   :header-rows: 1
+
+   * - Figure
+     - Run 06 tree
+     - Balanced tree
+     - Run 07
+     - Balanced, global route
+   * - Register skew (ps)
+     - 128.0
+     - 124.8
+     - 166.3
+     - 242.0
+   * - Mean insertion (ps)
+     - 377.4
+     - 406.6
+     - 392.4
+     - 423.7
+   * - DMA port registers from the mean (ps)
+     - 52.4
+     - 41.8
+     - 76.0
+     - 73.0
+   * - Setup WNS (ps)
+     - +0.13
+     - +0.22
+     - -52.4
+     - -28.9
+
+At global route the balanced tree was worse. Measured against the extracted
+parasitics of run 08, the global-route estimate of the 53 group means
+correlates at 0.98 (7 ps standard deviation), the tree's M5 estimate at
+only 0.23 (31 ps, up to 86 ps off), and about 13 groups on the east side are
+70 to 93 ps later when routed than that estimate says. The step was dropped
+and is not part of the flow. Any balancing has to be judged with
+global-route parasitics.

@@ -6,9 +6,11 @@
 Runs
 ####
 
-Each run below was made at 8 threads with the flow's fixed seed. Slack is at
-SS with 5% OCV, 30 ps setup uncertainty and ideal clocks, with placement
-parasitics. A dash marks a figure that the run did not reach. The record of
+Each run below was made at 8 threads with the flow's fixed seed, and
+detailed routing at 12. Slack is at SS with 5% OCV and 30 ps setup
+uncertainty: up to run 05 with ideal clocks and placement parasitics, then
+with the built tree and the parasitics of the stage (placement, global
+route, extraction). Hold is at FF. A dash marks a figure that the run did not reach. The record of
 each run holds the tool's lines, the diagnosis and the fix that followed.
 
 The following table lists the runs in order.
@@ -70,3 +72,39 @@ The following table lists the runs in order.
      - --
      - --
      - 12,650 (scan netlist, 96,867 cells)
+   * - :doc:`06 <06_clock_tree>`
+     - e881f99
+     - clock tree
+     - -10.5 (placed), +0.1 (after the tree's repair)
+     - -0.07 (placed)
+     - met (8,371 hold cells)
+     - --
+     - --
+     - 12,869 (placed)
+   * - :doc:`07 <07_global_route>`
+     - e881f99
+     - global route
+     - -52.4
+     - -0.28
+     - -2.5
+     - 0
+     - --
+     - 14,444
+   * - :doc:`08 <08_detailed_route>`
+     - e881f99
+     - detailed route, GDS (ECO not converged)
+     - -67.4
+     - -3.52
+     - -11.2
+     - 0
+     - 0 (router)
+     - 14,444
+   * - :doc:`09 <09_first_signoff>`
+     - e881f99 (frozen)
+     - full sign-off of run 08
+     - -67.4
+     - -3.60
+     - -10.4 (func), -27.4 (test modes)
+     - 0
+     - 0 beyond stock (drc)
+     - 14,258 (sign-off's count)

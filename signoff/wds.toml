@@ -49,6 +49,15 @@ stage  = "layout"
 reason = "flops become scan flops before the floorplan and are stitched after global placement"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctrl_addr[0]", "ctrl_addr[1]", "ctrl_wdata[7]", "ctrl_wdata[8]", "ctrl_wdata[9]", "ctrl_wdata[10]", "ctrl_wdata[11]", "ctrl_wdata[12]", "ctrl_wdata[13]", "ctrl_wdata[14]", "ctrl_wdata[15]", "ctrl_wdata[16]", "ctrl_wdata[17]", "ctrl_wdata[18]", "ctrl_wdata[19]", "ctrl_wdata[20]", "ctrl_wdata[21]", "ctrl_wdata[22]", "ctrl_wdata[23]", "ctrl_wdata[24]", "ctrl_wdata[25]", "ctrl_wdata[26]", "ctrl_wdata[27]", "ctrl_wdata[28]", "ctrl_wdata[29]", "ctrl_wdata[30]", "ctrl_wdata[31]"]
+reason = "the control port ignores the byte-address bits below a word, and no writable field reaches above bit 6 (ERROR), so the register map reserves the higher write-data bits"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
