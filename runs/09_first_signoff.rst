@@ -117,8 +117,37 @@ share is 10.7% of the synthesized cells and 5.5% of the routed ones. The scan sh
 passes on the routed netlist, with its 1,938 clock buffers and the hold
 buffers in the chains.
 
-3 Causes and next pass
-======================
+3 Worst paths
+=============
+
+The worst setup path at SS, from sign-off's report (times in ns):
+
+.. code-block:: text
+
+   Startpoint: aligner.issue_position[42]$_DFF_P_
+   Endpoint: lane[3].extract.coarse_bits[108]$_DFF_P_
+                       0.0170    0.0010    0.3717 ^ aligner.issue_position[42]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+       86   78.1169    0.0218    0.0396    0.6161 v place19351/Y (BUFx24_ASAP7_75t_L)
+        1   24.2336    0.0567    0.0379    1.2656 ^ place13647/Y (BUFx6f_ASAP7_75t_L)
+                       0.1087    0.0314    1.3052 ^ lane[3].extract.coarse_bits[108]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                          -0.0674   slack (VIOLATED)
+
+The worst hold path at FF. Its capture clock passes a leaf buffer of the
+clock-gate tree that takes 102 ps over a 33 fF load:
+
+.. code-block:: text
+
+   Startpoint: aligner.issue_palette[8]$_DFF_P_
+   Endpoint: aligner.g_ring[1].data[215]$_DFF_P_
+                       0.0113    0.0015    0.1838 ^ aligner.issue_palette[8]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+        1    0.6110    0.0139    0.0370    0.2524 ^ hold29035/Y (HB4xp67_ASAP7_75t_R)
+        1    0.6861    0.0147    0.0368    0.2893 ^ hold23141/Y (HB4xp67_ASAP7_75t_R)
+        2   32.5734    0.0209    0.1020    0.1627 ^ clkbuf_leaf_7_core_clk/Y (BUFx12_ASAP7_75t_L)
+                       0.0111    0.0008    0.2993 ^ aligner.g_ring[1].data[215]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                                          -0.0104   slack (VIOLATED)
+
+4 Causes and next pass
+=======================
 
 Every miss goes back to the clock tree or to nets that the flow's
 constraints hid from repair:
@@ -139,7 +168,7 @@ constraints hid from repair:
 * The ECO repair met setup and hold in its own estimate, but its routing did
   not converge (run 08).
 
-4 RTL freeze
+5 RTL freeze
 ============
 
 The RTL is frozen at commit e881f99 as the base revision. No report, review
