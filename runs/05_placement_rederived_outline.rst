@@ -9,7 +9,11 @@ Run 05: placement on the re-derived outline
 This run placed the netlist of run 04 (RTL of commit e881f99, 96,867 cells at
 synthesis) on an outline derived again from its scan netlist area of
 12,650 um2. Synthesis was not repeated; floorplan and placement took 17
-minutes at 8 threads. It is the placed design that the README shows.
+minutes at 8 threads. The picture shows its cell density by 5 um bin, with
+the macros in grey.
+
+.. image:: placed.png
+   :width: 100%
 
 1 Result
 ========
