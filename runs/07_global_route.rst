@@ -123,3 +123,34 @@ only 0.23 (31 ps, up to 86 ps off), and about 13 groups on the east side are
 70 to 93 ps later when routed than that estimate says. The step was dropped
 and is not part of the flow. Any balancing has to be judged with
 global-route parasitics.
+
+5 Smaller clusters of clock gates
+=================================
+
+The tree of run 06 was built again on a copy with the clock gates clustered
+in groups of up to four within 30 um instead of 168 um
+(``-macro_clustering_max_diameter 30 -macro_clustering_size 4``), 20
+clusters in place of 13, and routed globally at 8 threads. It made things
+worse, so the flow keeps the stock clustering.
+
+.. list-table:: Gate clusters of 30 um against run 07, SS, global-route parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Run 07
+     - 30 um clusters
+   * - Hold cells after the tree
+     - 8,371
+     - 7,782
+   * - Setup WNS, TNS
+     - -52.4 ps, -0.28 ns
+     - -61.4 ps, -0.77 ns
+   * - Hold WNS
+     - -2.5 ps
+     - -0.2 ps
+   * - Register skew
+     - 166.3 ps
+     - 174.8 ps
+   * - DMA port registers from the mean
+     - 76.0 ps
+     - 101.4 ps
