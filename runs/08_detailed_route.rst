@@ -65,9 +65,9 @@ buffer's input sees 196 ps of slew after a 65 ps wire:
 The tree builder clusters the 52 clock gates like macros, in groups of four
 within 168 um (``CTS-0029``), so their tree has long wires and few
 buffers. That tree is the main cause of the skew between gate groups that
-runs 06 and 07 measured. Smaller macro clusters
-(``-macro_clustering_max_diameter`` and ``-macro_clustering_size``) are the
-next change to the tree.
+runs 06 and 07 measured. Smaller clusters alone
+(``-macro_clustering_max_diameter 30``) made the skew worse at global route
+(run 07, section 5).
 
 3 ECO attempt
 =============

@@ -158,7 +158,8 @@ constraints hid from repair:
   balanced the groups by the placement estimate made global-route skew
   worse (166 to 242 ps), because that estimate misses the routed latency of
   the east groups by up to 93 ps, while global-route parasitics follow the
-  extracted ones within 7 ps. The next tree uses smaller macro clusters.
+  extracted ones within 7 ps. Clusters of 30 um made it worse too (175 ps).
+The next attempt balances the gate groups with global-route parasitics.
 * ``test_mode`` is held by case analysis in the flow, as ``scan_en`` was,
   and gets no buffer tree. The flow will leave it free too.
 * The scan-out gates are added after the ports are buffered. The stitch
