@@ -11,13 +11,14 @@ create_clock -name cfg_clk  -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-# Functional mode: scan and the test bypasses are off.
-set_case_analysis 0 [get_ports test_mode]
-
-# Sign-off holds the scan enable low. Implementation reads this file with
-# WDS_SCAN_FREE at 1 and leaves it free, so that the enable net gets a buffer
-# tree and the shift paths get hold repair (sign-off manual, "closing", Scan).
-if {![info exists ::env(WDS_SCAN_FREE)] || $::env(WDS_SCAN_FREE) != 1} {
+# Functional mode: scan and the test bypasses are off. Sign-off holds the
+# scan enable and test_mode low. Implementation reads this file with
+# WDS_SCAN_FREE at 1 and leaves both free, so that each net gets a buffer tree
+# (test_mode reaches the 52 clock-gate SE pins and the reset bypasses) and the
+# shift paths get hold repair (sign-off manual, "closing", Scan).
+set wds_implementation [expr {[info exists ::env(WDS_SCAN_FREE)] && $::env(WDS_SCAN_FREE) == 1}]
+if {!$wds_implementation} {
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -106,7 +107,17 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 # by one core_clk period in place of an input delay and has no hold check.
 set reset_pins [get_ports {core_rst_n cfg_rst_n}]
 set_max_delay 937 -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+
+# In the scan modes the tester drives each reset pin as an input at the mean
+# clock arrival, and the short wire to each synchronizer's first stage needs
+# hold there. Implementation therefore gives the pins that input delay, so
+# that hold repair pads the path; the bound above still governs setup.
+if {$wds_implementation} {
+  set_input_delay {*}$core_outside -max 0 $reset_pins
+  set_input_delay {*}$core_outside -min 0 $reset_pins
+} else {
+  set_false_path -hold -from $reset_pins
+}
 
 # ------------------------------------------------------------------------------
 # Crossings between core_clk and cfg_clk

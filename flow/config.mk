@@ -19,6 +19,7 @@ export SDC_FILE        = $(WDS_ROOT)/constraints/func.sdc
 
 # The flow unsets SDC_FILE after synthesis; the clock tree hook reads this one.
 export WDS_SDC_FILE    = $(SDC_FILE)
+export WDS_FLOW_DIR    = $(WDS_FLOW)
 
 # The constraints leave the scan enable free for implementation (see there).
 export WDS_SCAN_FREE   = 1
@@ -88,7 +89,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(WDS_FLOW)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WDS_FLOW)/hooks/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+# Routed parasitics left setup 15 ps and hold 13 ps worse than the global
+# route's estimate (runs 07 to 09), so repair aims past zero by more than that.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 25
 
 # ------------------------------------------------------------------------------
 # Final report

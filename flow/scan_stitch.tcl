@@ -6,7 +6,8 @@
 # serpentine through the L, 15 holds every cfg_clk flop. SDFH has only QN, so
 # each stage inverts. No chain ends on the first stage of a synchronizer,
 # whose output must reach only the second stage. Each scan output is gated by
-# scan_en, so that it stays low in functional mode as the RTL ties it.
+# scan_en, so that it stays low in functional mode as the RTL ties it, and
+# reaches its port through a buffer.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -151,6 +152,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set previous [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm Y] connect $previous
 
+  # The port is driven by a buffer, as every port is. The flow buffers the
+  # ports before this script runs, but skips a port that a tie cell drives, so
+  # the buffer is added here, at the port, when the flow left none.
   set out_net [$out_term getNet]
   set driver ""
   foreach other [$out_net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
@@ -162,7 +166,15 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   } else {
     set tie_net $out_net
     $out_term disconnect
-    $out_term connect $previous
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set port_box [$out_term getBBox]
+    $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+      [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    $port_buffer setPlacementStatus PLACED
+    [$port_buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    [$port_buffer findITerm Y] connect $port_net
+    $out_term connect $port_net
   }
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]

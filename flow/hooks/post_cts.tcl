@@ -8,6 +8,9 @@
 # leaf net was clocked up to 250 ps after the registers through the long wire.
 set block [ord::get_db_block]
 
+# Leaf buffers that drive registers far apart are split first (see there).
+source $::env(WDS_FLOW_DIR)/clock_split.tcl
+
 proc wds_leaf_nets {root} {
   set leaves {}
   set front [list $root]
