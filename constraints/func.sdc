@@ -95,8 +95,12 @@ set_output_delay {*}$cfg_outside -min 0    $control_outputs
 # ------------------------------------------------------------------------------
 
 # In functional mode the chip's test controller holds the scan inputs low.
-# The scan outputs need no budget here: scan_en gates them low.
-set_case_analysis 0 [get_ports {scan_in[*]}]
+# The scan outputs need no budget here: scan_en gates them low. Implementation
+# leaves the inputs free, as it does the enables, so that repair buffers their
+# wires to the chains' first flops.
+if {!$wds_implementation} {
+  set_case_analysis 0 [get_ports {scan_in[*]}]
+}
 
 # ------------------------------------------------------------------------------
 # Resets

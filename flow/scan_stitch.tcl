@@ -121,14 +121,18 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   if {$in_term eq "NULL" || $out_term eq "NULL"} { error "scan_stitch: no scan port for chain $chain" }
 
-  # The input port drives the first SI through a buffer of its own.
+  # The input port drives the first SI through a buffer of its own, placed at
+  # the port as the flow places its input buffers, so that the wire to the
+  # chain is driven by a cell that repair can size.
   set in_net [$in_term getNet]
   if {$in_net eq "NULL"} {
     set in_net [odb::dbNet_create $block "scan_in_$chain"]
     $in_term connect $in_net
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
-  $buffer setLocation {*}[[lindex $members 0] getLocation]
+  set port_box [$in_term getBBox]
+  $buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+    [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
