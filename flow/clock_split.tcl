@@ -12,10 +12,13 @@
 # 20 um from their centre, it is split into as many copies as groups of loads
 # within that radius, each copy fed from the same net and placed at its
 # group's centre; where its loads lie together but away from it, it moves to
-# their centre. Buffers above the leaves keep their nets: split there, a
-# clock gate's single-drive output fed several copies over long wires and
-# the tree's latency rose to 960 ps in the placement estimate. Legalization
-# and timing repair follow in the hook that sources this file.
+# their centre. Buffers above the leaves keep their buffer loads: split
+# there, a clock gate's single-drive output fed several copies over long
+# wires and the tree's latency rose to 960 ps in the placement estimate. A
+# register that the tree hangs on such a net, among the leaf buffers (up to
+# 121 ps of slew at SS in the second pass's global route), gets a leaf buffer
+# of its own, fed from that net. Legalization and timing repair follow in
+# the hook that sources this file.
 
 namespace eval ::wds_clock_split {
   # Radius in um around the centre of a leaf buffer's group of loads
@@ -148,6 +151,7 @@ proc ::wds_clock_split::run {} {
   set split 0
   set moved 0
   set added 0
+  set hung 0
   foreach {inst level} $order {
     if {[string match clkbuf_macro_* [$inst getName]]} continue
     set output [output_of $inst]
@@ -163,8 +167,40 @@ proc ::wds_clock_split::run {} {
         set leaf 0
       }
     }
-    if {![llength $loads] || !$leaf} continue
+    if {![llength $loads]} continue
     set radius [expr {$leaf_radius * $unit}]
+
+    # A buffer above the leaves keeps its buffer loads; registers that it
+    # drives as well get leaf buffers of their own, fed from its net.
+    if {!$leaf} {
+      set registers [lmap iterm $loads {
+        set load_output [output_of [$iterm getInst]]
+        if {$load_output ne "" && [$load_output getNet] ne "NULL" && [[$load_output getNet] getSigType] eq "CLOCK"} continue
+        set iterm
+      }]
+      if {![llength $registers]} continue
+      set points [lmap iterm $registers {position $iterm}]
+      foreach group [groups $points $radius] {
+        lassign [centre [lmap i $group {lindex $points $i}]] cx cy
+        set name "clksplit_$added"
+        set copy [odb::dbInst_create $block [$inst getMaster] $name]
+        set copy_net [odb::dbNet_create $block "clknet_split_$added"]
+        $copy_net setSigType CLOCK
+        $copy setLocation [expr {round($cx) - [[$inst getMaster] getWidth] / 2}] \
+          [expr {round($cy) - [[$inst getMaster] getHeight] / 2}]
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect $net
+        [$copy findITerm Y] connect $copy_net
+        foreach i $group {
+          set iterm [lindex $registers $i]
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        incr added
+      }
+      incr hung
+      continue
+    }
     set points [lmap iterm $loads {position $iterm}]
     set members [groups $points $radius]
 
@@ -210,7 +246,7 @@ proc ::wds_clock_split::run {} {
     }
     if {[llength $members] > 1} { incr split }
   }
-  puts "clock_split: [dict size $depth] clock buffers, $split split into $added more, $moved moved to their loads"
+  puts "clock_split: [dict size $depth] clock buffers, $split leaf buffers split, $hung with registers below the leaves, $added added, $moved moved to their loads"
 }
 
 ::wds_clock_split::run
