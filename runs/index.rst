@@ -108,3 +108,12 @@ The following table lists the runs in order.
      - 0
      - 0 beyond stock (drc)
      - 14,258 (sign-off's count)
+   * - :doc:`10 <10_second_pass_global_route>`
+     - e881f99 (frozen), flow 8b2e67b
+     - global route
+     - +9.8 (flow), -1.8 (sign-off constraints)
+     - 0 (flow), -0.002 (sign-off constraints)
+     - +6.4 (flow), +7.5 (sign-off constraints)
+     - 0
+     - --
+     - 14,850
