@@ -142,10 +142,21 @@ set status_held  [wds_objects cells *status_held*]
 # synchronizer, whose second stage absorbs metastability. The wire to it is
 # bounded by one core_clk period so that the toggle arrives within the
 # synchronizer's budget, and the asynchronous clocks have no hold relation.
-set_max_delay 937 -ignore_clock_latency -from [get_clocks cfg_clk] -to $first_stages
-set_false_path -hold -from [get_clocks cfg_clk] -to $first_stages
-set_max_delay 937 -ignore_clock_latency -from [get_clocks core_clk] -to $first_stages
-set_false_path -hold -from [get_clocks core_clk] -to $first_stages
+# Implementation starts the bounds at the registers, as the test modes do,
+# since there the reset pins carry an input delay against core_clk and a
+# bound from the clock would drop their hold check to the reset
+# synchronizers' first stages (run 11: -12.6 ps in the test modes).
+if {$wds_implementation} {
+  set cfg_launch  [all_registers -clock cfg_clk -clock_pins]
+  set core_launch [all_registers -clock core_clk -clock_pins]
+} else {
+  set cfg_launch  [get_clocks cfg_clk]
+  set core_launch [get_clocks core_clk]
+}
+set_max_delay 937 -ignore_clock_latency -from $cfg_launch -to $first_stages
+set_false_path -hold -from $cfg_launch -to $first_stages
+set_max_delay 937 -ignore_clock_latency -from $core_launch -to $first_stages
+set_false_path -hold -from $core_launch -to $first_stages
 
 # The control word leaves with its request toggle and is held until the
 # acknowledge returns. The core loads it on the synchronized request, two
