@@ -248,10 +248,10 @@ file list is given by the Makefile.
 10 Status
 =========
 
-This section records the state of the design at the first full sign-off run
-(run 09), on the layout of run 08, from the RTL of commit e881f99, which is
-the frozen base revision. The design is routed and streamed to GDS, and it is
-not signed off. The final revision has not been started.
+This section records the state of the design at run 11, a ``make signoff``
+from a clean checkout of commit ca5ec40, with the RTL of commit e881f99,
+which is the frozen base revision. The design is routed and streamed to GDS,
+and it is not signed off. The final revision has not been started.
 
 The items that are closed in the base revision are listed in the following
 table.
@@ -273,13 +273,15 @@ table.
    * - Equivalence, structure, crossings
      - Pass in sign-off (equivalence with ``scan_en`` at 0)
    * - Floorplan, placement and scan
-     - Utilization 43.47% of the scan netlist, region densities 48.6, 41.0,
-       34.5 and 41.4%, SLVT 5.2%. Sixteen chains shift in simulation on the
-       routed netlist.
+     - Utilization 43.47% of the scan netlist, SLVT 5.4% of the routed
+       cells. Sixteen chains shift in simulation on the routed netlist.
+       ``test_mode``, the scan inputs and the scan outputs are buffered.
    * - Routing, DRC, LVS, grid and IR drop
-     - No router violation, 875,579 um of wire on M2 to M7, DRC and LVS
-       pass, static drop 2.56% (17.9 mV) at 143.3 mW (an estimate, with the
+     - No router violation, 880,383 um of wire on M2 to M7, DRC and LVS
+       pass, static drop 2.56% (17.9 mV) at 143.9 mW (an estimate, with the
        macros' abstract models)
+   * - Clock slew
+     - 35.5 ps at TT against 60 ps
    * - Hand-off views
      - ``make handoff`` writes GDS, LEF, netlist, SPEF, SDC, pin table and a
        Liberty view for each corner from the routed database
@@ -294,22 +296,19 @@ stands in ``signoff/pending`` with its figure.
    * - Item
      - State
    * - Setup at SS
-     - -67.4 ps on 202 endpoints, on the offset loop's fan-out to lane 3's
-       extractor. Met at TT and FF.
+     - -41.1 ps on 68 endpoints, on the offset loop's fan-out to lane 0's
+       extractor, 43 ps of it clock skew. Met at TT and FF.
    * - Hold
-     - -10.4 ps at FF in the functional mode (86 endpoints), -27.4 ps on the
+     - -3.0 ps at FF in the functional mode (4 endpoints), -12.6 ps on the
        reset pins in the test modes
    * - Clock tree
-     - Register skew 162 ps at SS against the plan's 30 ps, insertion
-       369 ps, port registers up to 65.9 ps from the mean against 46.9 ps,
-       clock slew 183 ps at TT against 60 ps. The clock gates are clustered
-       like macros with long wires.
-   * - Slew of ``test_mode`` and scan-out buffers
-     - ``test_mode`` is not buffered (1.82 ns at its clock-gate pins), and
-       the scan outputs have no port buffer
+     - Register skew 151 ps at SS against the plan's 30 ps, insertion
+       357 ps, array read port registers up to 52.7 ps from the mean against
+       46.9 ps
+   * - Slew of data pins
+     - 150 pins over 0.32 ns at SS after extraction, 0.386 ns at the worst
    * - ECO stage
-     - Its repair meets setup and hold in its own estimate, but the routing
-       of the repaired database did not converge (run 08)
+     - Not yet on the path to GDS; its run on run 11's database was started
    * - Ingress latency of held blocks
      - Open, listed as finding S3 of Kisangani-WDS Design Review
    * - Final revision

@@ -48,9 +48,11 @@ it decided two more changes before the sign-off run (run 11).
 2 Results
 =========
 
-The repair after the tree inserted 1,035 hold buffers, against 8,371 in
-run 06, and left a few endpoints short of the 20 ps margin. Global route has
-no overflow:
+The repair after the tree reported 1,035 buffers in its hold table and left
+a few endpoints short of the 20 ps margin. Counted by name in the global
+route's database, the design holds 13,569 hold cells, against 9,865 in
+run 07: the larger margin costs about 3,700 cells. Global route has no
+overflow:
 
 .. code-block:: text
 

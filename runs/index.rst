@@ -117,3 +117,12 @@ The following table lists the runs in order.
      - 0
      - --
      - 14,850
+   * - :doc:`11 <11_clean_signoff>`
+     - e881f99 (frozen), flow ca5ec40
+     - ``make signoff`` from a clean checkout, to GDS and full sign-off
+     - -41.1
+     - -0.68
+     - -3.0 (func), -12.6 (test modes)
+     - 0
+     - 0 beyond stock (drc)
+     - 14,681 (sign-off's count)
