@@ -38,8 +38,10 @@ puts "eco: before, [sta::endpoint_violation_count max] setup and [sta::endpoint_
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every placed cell is locked, so that legalization moves only new and resized
-# cells; their nets are routed again.
+# Every cell that the repair left as it was is locked, so that legalization
+# moves only new and resized cells; their nets are routed again. Run 12 locked
+# the resized cells too, and legalization left six of them overlapping their
+# neighbours.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -51,16 +53,24 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "eco: after, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints in the estimate"
 
+set status {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] eq "NONE"} continue
+  if {[dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    dict set status $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  if {[dict exists $status [$inst getName]]} { $inst setPlacementStatus [dict get $status [$inst getName]] }
 }
+check_placement -verbose
 
 set touched {}
 foreach inst [$block getInsts] {

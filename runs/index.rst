@@ -126,3 +126,12 @@ The following table lists the runs in order.
      - 0
      - 0 beyond stock (drc)
      - 14,681 (sign-off's count)
+   * - :doc:`12 <12_eco>`
+     - e881f99 (frozen), flow of this record
+     - ECO on run 11's database: first attempt stopped at the placement check after routing
+     - -21.4 (ECO estimate)
+     - --
+     - +5.7 (ECO estimate)
+     - --
+     - 0 (router, first attempt)
+     - --
