@@ -76,6 +76,7 @@ The project needs the sign-off command `signoff` installed on the machine, OpenR
 | `make flow-check` | the floorplan and scan check on the placed database |
 | `make vectors` | writes the bench's vectors in `tests/cases/` from the reference model |
 | `make flow-final` | the flow to GDS: clock tree, global and detailed routing, final report and GDS |
+| `make flow-eco` | the ECO stage on the routed database: repair on extracted parasitics, then routing again (not yet on the path to GDS) |
 | `make signoff` | the flow to GDS, every sign-off check, then the project's own checks (`make own-checks`) |
 | `make own-checks` | the project's own checks: four-state reset simulation, SLVT share, scan shift through every chain, clock arrival at each interface's port registers |
 | `make handoff` | GDS, LEF, netlist, SPEF, SDC, pin table and one Liberty view for each corner in `build/handoff/` |
