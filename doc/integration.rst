@@ -308,9 +308,9 @@ stands in ``signoff/pending`` with its figure.
    * - Slew of data pins
      - 150 pins over 0.32 ns at SS after extraction, 0.386 ns at the worst
    * - ECO stage
-     - Not yet on the path to GDS. On run 11's database its routing
-       converged to 0 violations; the repair halves the setup miss in its
-       estimate (-21.4 ps) and meets hold (run 12)
+     - Not on the path to GDS. On run 11's database it routed clean and
+       took setup to -17.7 ps, but left a new hold miss of -41.9 ps at SS
+       on one scan input (run 12)
    * - Ingress latency of held blocks
      - Open, listed as finding S3 of Kisangani-WDS Design Review
    * - Final revision

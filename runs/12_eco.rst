@@ -80,4 +80,28 @@ Its own report after the repair reads setup at -21.4 ps on 18 endpoints,
 although its repair table ended at +5.8 ps. The cause of that difference
 was not traced. In the estimate the setup repair halves the miss and does
 not meet it; hold is met, the reset pins' paths included. The routing of
-this result was started; its outcome is given below once it is known.
+this result converged to 0 violations in 87 minutes. The final stage, GDS
+and a full sign-off run (``make signoff`` in the copy, its own output
+folder; not the recorded run) followed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL wds (not signed off): 24 passed; failed: slack; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setup/func/SS   -17.7 ps, 15 endpoints, -0.114 ns in all (run 11: -41.1 ps, 68)
+   hold/func/SS    -41.9 ps, 1 endpoint, aligner.issue_position[37] to lane[2].decode.palette_copy[49]/SI (run 11: met)
+   hold/func/FF    -16.6 ps, 3 endpoints (run 11: -3.0 ps, 4)
+   hold in shift and capture: the same path; the reset pins' paths now pass (run 11: -12.6 ps)
+   slew/func/SS    10 pins over, 0.485 ns at lane[3].decode.palette_copy[47]/D (run 11: 150 pins, 0.386 ns)
+   clocks          clock slew 33.9 ps at TT, port registers 52.9 ps from the mean
+   routing, drc, lvs pass; 112,465 placed cells, 14,688 um2, 879,191 um of wire
+
+The ECO took setup from -41.1 to -17.7 ps, mended the reset pins' hold in
+the test modes, and cleared 140 of the 150 slew misses, but it left a new
+hold miss of -41.9 ps at SS, and ten pins at 0.485 ns of slew, on the nets
+from the aligner's issue position to the lanes' palette copies, which its
+repair changed. Its verdict is FAIL, because the new hold miss at SS and TT
+is not on the pending list. The ECO therefore stays off the path to GDS:
+the GDS and the recorded figures remain run 11's. The new miss was not
+analysed further in this session; the slew on those nets points to a
+repaired driver that now serves a long wire, which hold at SS then sees
+through a slow transition.

@@ -128,10 +128,10 @@ The following table lists the runs in order.
      - 14,681 (sign-off's count)
    * - :doc:`12 <12_eco>`
      - e881f99 (frozen), flow of this record
-     - ECO on run 11's database: first attempt stopped at the placement check after routing
-     - -21.4 (ECO estimate)
+     - ECO on run 11's database, routed, GDS and full sign-off (first attempt stopped at the placement check)
+     - -17.7
+     - -0.11
+     - -41.9 at SS (new, 1 endpoint), -16.6 at FF
      - --
-     - +5.7 (ECO estimate)
-     - --
-     - 0 (router, first attempt)
-     - --
+     - 0 beyond stock (drc)
+     - 14,688 (sign-off's count)

@@ -55,10 +55,11 @@ Open, each in `signoff/pending`: setup at SS (-41.1 ps, the offset loop's fan-ou
 skew), hold at FF (-3.0 ps) and on the test-mode reset paths (-12.6 ps; the constraints that hid these paths from
 repair are mended since, in commit `2473862`, not yet through a layout), 150 data pins a little over the slew limit,
 the array read port registers (52.7 ps from the mean arrival) and the register skew (151 ps against the plan's
-30 ps). The ECO stage (`make flow-eco`) is not yet on the path to GDS (run 12): its first run on a copy of run 11's
-database routed to 0 violations once the old wires were removed, but stopped at the placement check on six resized
-cells that the script had locked (mended); the second run's repair reads setup -21.4 ps and hold +5.7 ps in its
-estimate, and its routed result is not in this README. The three mutants that survive are equivalent.
+30 ps). The ECO stage (`make flow-eco`) is not on the path to GDS (run 12): on a copy of run 11's database, once its
+routing removed the old wires and its legalization let resized cells move, it routed to 0 violations and took setup
+from -41.1 to -17.7 ps, mended the test-mode reset hold and cleared 140 of the 150 slew misses, but it left a new
+hold miss of -41.9 ps at SS on one scan input (and 10 pins at 0.485 ns of slew) on the nets from the aligner's issue
+position to the lanes' palette copies. The GDS and the figures above therefore remain run 11's. The three mutants that survive are equivalent.
 Finding S3 (ingress latency of a block held behind its own tile) stays open. The final revision with the INT4 mode
 has not been started. The cell count is about twice the first estimate (see `runs/01_first_synthesis.rst`), with
 `LANES` kept at 4.
