@@ -102,6 +102,6 @@ from the aligner's issue position to the lanes' palette copies, which its
 repair changed. Its verdict is FAIL, because the new hold miss at SS and TT
 is not on the pending list. The ECO therefore stays off the path to GDS:
 the GDS and the recorded figures remain run 11's. The new miss was not
-analysed further in this session; the slew on those nets points to a
+analysed further; the slew on those nets points to a
 repaired driver that now serves a long wire, which hold at SS then sees
 through a slow transition.
