@@ -8,7 +8,7 @@ SIGNOFF  = signoff run signoff/wds.toml
 JOBS    ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all vectors model-test bench mutants coverage ci early own-checks signoff handoff clean
+.PHONY: all vectors model-test bench bench-lanes mutants coverage ci test early own-checks signoff handoff clean
 
 all: flow-final
 
@@ -31,6 +31,12 @@ model-test:
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+# The block is built at two lanes; the bench also runs at the other lane
+# counts of the accepted range, on the RTL only.
+bench-lanes:
+	$(PYTHON) scripts/bench_lanes/bench_lanes.py --lanes 3 --out build/bench_lanes/3
+	$(PYTHON) scripts/bench_lanes/bench_lanes.py --lanes 4 --out build/bench_lanes/4
 
 mutants:
 	$(SIGNOFF) --only mutants -j $(JOBS) --out build/signoff/mutants

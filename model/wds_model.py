@@ -254,6 +254,7 @@ class DecodedTile:
     handover: bool = False
     segment:  int = 0
     closing:  int = 0
+    tail:     int = 0
 
     def words(self):
         # 16 buffer words of 512 bits; byte 16*(b%4)+w of word b//4 is weight w of block b
@@ -307,6 +308,21 @@ def summed_beats(header_beats):
     return -(-total // BEAT_BITS)
 
 
+def last_beat_blocks(header_beats):
+    # Blocks whose last bit lies in the tile's final payload beat
+    header = 0
+    for k, data in enumerate(header_beats):
+        header |= data << (BEAT_BITS * k)
+    lengths = [field_bits(header, DESCRIPTOR_BITS * b + 3, 7) + 1 for b in range(BLOCKS_PER_TILE)]
+    final = (sum(lengths) - 1) // BEAT_BITS
+    count = 0
+    offset = 0
+    for length in lengths:
+        offset += length
+        count += (offset - 1) // BEAT_BITS == final
+    return count
+
+
 def decode_stream(beats):
     # Decoded tiles of a beat stream that starts after a reset
     tiles = []
@@ -318,7 +334,8 @@ def decode_stream(beats):
 
     def close(complete, set_end, extra_errors=0):
         weights, block_errors = decode_tile(header, payload, complete)
-        tiles.append(DecodedTile(weights, errors | block_errors | extra_errors, set_end, closing=index))
+        tail = last_beat_blocks(header) if len(header) == HEADER_BEATS else 0
+        tiles.append(DecodedTile(weights, errors | block_errors | extra_errors, set_end, closing=index, tail=tail))
 
     for index, beat in enumerate(beats):
         if state in ("header", "payload", "drop") and beat.sot:

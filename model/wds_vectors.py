@@ -99,7 +99,7 @@ def write_case(directory, name, segments):
         for tile in decoded:
             info = tile.slot | (tile.half << 4) | (int(tile.handover) << 5) | \
                    (int(tile.set_end) << 6) | (tile.errors << 8) | (tile.segment << 16) | \
-                   (tile.closing << 32)
+                   (tile.closing << 32) | (tile.tail << 64)
             out.write("%0128x\n" % info)
             for word in tile.words():
                 out.write("%0128x\n" % word)
@@ -282,6 +282,10 @@ def latency(rng):
         beats = last_beat_tile(rng, tail).beats(last=True)
         segments.append(Segment(beats[:-1]))
         segments.append(Segment(beats[-1:]))
+    # One payload beat of 64 empty blocks, each queued behind the blocks before it
+    beats = Tile([empty_block() for _ in range(BLOCKS_PER_TILE)], random_palette(rng)).beats(last=True)
+    segments.append(Segment(beats[:-1]))
+    segments.append(Segment(beats[-1:]))
     # Tiles short enough to be buffered whole, whose early blocks must not wait for the last beat
     short_tails = [
         (3, [random_block(rng, DENSE)]),

@@ -45,16 +45,31 @@ module wds_aligner #(
   output logic                   idle
 );
 
-  // The payload queue and the ring together hold 17 beats: a back-loaded tile
-  // keeps its 13 payload beats until its dense blocks issue, about three
-  // payload beats of the next tile arrive meanwhile, and the ring keeps one
-  // more entry free for its refill.
-  localparam int QUEUE_DEPTH = 12;
+  // A tile that follows another waits for its lead of payload beats, so
+  // that its dense blocks, taking LANES / 2 beats a cycle, never run dry.
+  function automatic int start_lead(input int lanes);
+    start_lead = 14 - 26 / lanes;
+    if (start_lead < 2) start_lead = 2;
+  endfunction
+
+  // Queue and ring hold the tile that keeps the most payload back (40 empty
+  // blocks, then 24 dense ones over 13 beats) while the next tile's header
+  // and lead arrive, and one spare beat for the ring.
+  function automatic int queue_depth(input int lanes, input int ring);
+    int capacity;
+    capacity = 13 - (24 + lanes - 1) / lanes + 3 + start_lead(lanes) + 1;
+    if (capacity > 17) capacity = 17;
+    queue_depth = capacity - ring;
+    queue_depth = queue_depth + queue_depth % 2;
+    if (queue_depth < 4) queue_depth = 4;
+  endfunction
+
+  localparam int RING_DEPTH  = 5;
+  localparam int START_LEAD  = start_lead(LANES);
+  localparam int QUEUE_DEPTH = queue_depth(LANES, RING_DEPTH);
   localparam int BANK_DEPTH  = QUEUE_DEPTH / 2;
   localparam int BANK_BITS   = $clog2(BANK_DEPTH);
   localparam int COUNT_BITS  = $clog2(QUEUE_DEPTH + 1);
-  localparam int RING_DEPTH  = 5;
-  localparam int START_LEAD  = 8;
   localparam int SHIFTS      = LANES + 1;
 
   function automatic logic [2:0] ring_wrap(input logic [3:0] value);

@@ -2,13 +2,17 @@
 // wds_pkg.sv  Shared sizes and register map
 // =============================================================================
 
+`ifndef WDS_LANES
+`define WDS_LANES 2
+`endif
+
 package wds_pkg;
 
   // ===========================================================================
   // Data path
   // ===========================================================================
 
-  localparam int LANES           = 4;
+  localparam int LANES           = `WDS_LANES;
   localparam int COLUMNS         = 4;
   localparam int HALVES          = 2;
   localparam int BEAT_BITS       = 256;

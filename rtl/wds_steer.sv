@@ -34,17 +34,26 @@ module wds_steer
   output logic                                     idle
 );
 
-  // Block b of a tile comes from lane b mod 4 and is written to column
-  // b mod 4, so lane c feeds column c directly.
+  // Block b of a tile comes from lane b mod LANES and is written to column
+  // b mod 4. A column's sources are the lanes that can hold one of its
+  // blocks, so at two lanes each column has a single source and needs no
+  // data multiplexer.
+  function automatic logic [LANES-1:0] column_sources(input int column);
+    column_sources = '0;
+    for (int b = 0; b < 64; b++) begin
+      if (b % COLUMNS == column) begin
+        column_sources[b % LANES] = 1'b1;
+      end
+    end
+  endfunction
 
   // ===========================================================================
   // Zeroing after a malformed block
   // ===========================================================================
 
-  logic                 tile_bad;
-  logic                 group_bad;
-  logic                 group_end;
-  logic [COLUMNS-1:0]   zero;
+  logic tile_bad;
+  logic group_bad;
+  logic group_end;
 
   assign group_bad = |(lane_valid & lane_bad);
   assign group_end = |(lane_valid & lane_tile_end);
@@ -59,18 +68,6 @@ module wds_steer
     end
   end
 
-  for (genvar c = 0; c < COLUMNS; c++) begin : column_zero
-
-    logic [LANES-1:0] bad_at_or_before;
-
-    for (genvar j = 0; j < LANES; j++) begin : lane
-      assign bad_at_or_before[j] = lane_valid[j] && lane_bad[j] && lane_block[j] <= lane_block[c];
-    end
-
-    assign zero[c] = lane_zero[c] || tile_bad || |bad_at_or_before;
-
-  end
-
   // ===========================================================================
   // Column write registers
   // ===========================================================================
@@ -79,6 +76,56 @@ module wds_steer
   logic [COLUMNS-1:0] write_tile_end;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : column
+
+    localparam logic [LANES-1:0] SOURCES = column_sources(c);
+    localparam int               SINGLE  = $countones(SOURCES) == 1;
+
+    logic [LANES-1:0]          hit;
+    logic                      pick_valid;
+    logic [BLOCK_BITS-1:0]     pick_data;
+    logic [BLOCK_INDEX-1:0]    pick_block;
+    logic [SLOT_BITS-1:0]      pick_slot;
+    logic                      pick_half;
+    logic                      pick_zero;
+    logic                      pick_half_end;
+    logic                      pick_tile_end;
+    logic [LANES-1:0]          bad_at_or_before;
+    logic                      zero;
+
+    for (genvar j = 0; j < LANES; j++) begin : lane
+      if (SOURCES[j]) begin : g_source
+        assign hit[j] = lane_valid[j] && lane_block[j][1:0] == 2'(c);
+      end else begin : g_none
+        assign hit[j] = 1'b0;
+      end
+      assign bad_at_or_before[j] = lane_valid[j] && lane_bad[j] && lane_block[j] <= pick_block;
+    end
+
+    // Lanes in one cycle carry consecutive blocks of one tile, so at most one
+    // lane hits a column.
+    always_comb begin
+      pick_data     = '0;
+      pick_block    = '0;
+      pick_slot     = '0;
+      pick_half     = 1'b0;
+      pick_zero     = 1'b0;
+      pick_half_end = 1'b0;
+      pick_tile_end = 1'b0;
+      for (int j = 0; j < LANES; j++) begin
+        if (SOURCES[j] && (SINGLE != 0 || hit[j])) begin
+          pick_data     = pick_data | lane_data[j];
+          pick_block    = pick_block | lane_block[j];
+          pick_slot     = pick_slot | lane_slot[j];
+          pick_half     = pick_half | lane_half[j];
+          pick_zero     = pick_zero | lane_zero[j];
+          pick_half_end = pick_half_end | lane_half_end[j];
+          pick_tile_end = pick_tile_end | lane_tile_end[j];
+        end
+      end
+    end
+
+    assign pick_valid = |hit;
+    assign zero       = pick_zero || tile_bad || |bad_at_or_before;
 
     logic                      column_clk;
     logic [BLOCK_BITS-1:0]     data_q;
@@ -89,17 +136,17 @@ module wds_steer
 
     wds_clock_gate gate (
       .clk         (clk),
-      .enable      (lane_valid[c] || reset),
+      .enable      (pick_valid || reset),
       .test_enable (test_mode),
       .gated_clk   (column_clk)
     );
 
     always_ff @(posedge column_clk) begin
-      data_q     <= zero[c] ? '0 : lane_data[c];
-      address_q  <= {lane_slot[c], lane_block[c][BLOCK_INDEX-1:2]};
-      half_q     <= lane_half[c];
-      half_end_q <= lane_half_end[c];
-      tile_end_q <= lane_tile_end[c];
+      data_q     <= zero ? '0 : pick_data;
+      address_q  <= {pick_slot, pick_block[BLOCK_INDEX-1:2]};
+      half_q     <= pick_half;
+      half_end_q <= pick_half_end;
+      tile_end_q <= pick_tile_end;
     end
 
     assign write_data[c]     = data_q;
@@ -112,7 +159,7 @@ module wds_steer
       if (reset) begin
         write_valid[c] <= 1'b0;
       end else begin
-        write_valid[c] <= lane_valid[c];
+        write_valid[c] <= pick_valid;
       end
     end
 

@@ -85,13 +85,13 @@ load_ff = 10
 # ------------------------------------------------------------------------------
 
 [[goal]]
-figure = "bench_half_fill_cycles"           # first to last bank write of a half, four lanes
-max    = 256
+figure = "bench_half_fill_cycles"       # first to last bank write of a half, two lanes
+max    = 512
 
 [[goal]]
-figure = "bench_max_read_latency_cycles"    # array read, address to data
+figure = "bench_read_latency_cycles"    # array read, address to data
 max    = 4
 
 [[goal]]
-figure = "bench_max_ingress_latency_cycles" # DMA beat to bank write, FIFO empty
+figure = "bench_ingress_latency_cycles" # DMA beat to bank write, FIFO empty
 max    = 14

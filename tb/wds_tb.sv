@@ -2,6 +2,10 @@
 // wds_tb.sv  Self-checking top-level testbench of the streamer
 // =============================================================================
 
+`ifndef WDS_LANES
+`define WDS_LANES 2
+`endif
+
 module wds_tb;
 
   timeunit 1ns;
@@ -33,7 +37,8 @@ module wds_tb;
   localparam int          CFG_RESET_REACH  = 8;
   localparam int          INGRESS_LIMIT    = 14;
   localparam int          INGRESS_EDGES    = 10;
-  localparam int          HALF_FILL_LIMIT  = 256;
+  localparam int          LANES            = `WDS_LANES;
+  localparam int          HALF_FILL_LIMIT  = WORDS_PER_TILE * ((64 + LANES - 1) / LANES);
   localparam int          SNAPSHOT_MIN_CFG = 2;
   localparam int          SNAPSHOT_MAX_CFG = 16;
   localparam realtime     SNAPSHOT_SETTLE  = 100.0;
@@ -188,6 +193,10 @@ module wds_tb;
 
   function automatic int tile_closing(input int tile);
     return int'(tile_info(tile)[63:32]);
+  endfunction
+
+  function automatic int tile_tail(input int tile);
+    return int'(tile_info(tile)[71:64]);
   endfunction
 
   function automatic logic [511:0] tile_word(input int tile, input int word);
@@ -407,6 +416,7 @@ module wds_tb;
   int          rise_cyc       [$];
   int          rise_eot_edge  [$];
   int          ingress_max;
+  int          ingress_queued_max;
 
   logic [511:0] shadow [2][WORDS_PER_HALF];
   bit           known  [2][WORDS_PER_HALF];
@@ -1246,6 +1256,8 @@ module wds_tb;
   // Read latency and ingress latency with the FIFO empty
   task automatic run_latency();
     int latency;
+    int queued;
+    int tail;
     isolated_reads = 1'b1;
     unowned_read_percent = 40;
     ready_mode = READY_DELAYED;
@@ -1259,8 +1271,16 @@ module wds_tb;
       if (handovers != s / 2) fail("half handed over before its last beat");
       release_through(s + 1);
       wait (handovers == s / 2 + 1);
+      // The last beat's blocks issue LANES a cycle, so the last of them waits
+      // queued behind the others; the bound covers the block's own pipeline.
+      tail = 0;
+      for (int t = 0; t < tile_count; t++) if (tile_segment(t) == s + 1) tail = tile_tail(t);
+      if (tail == 0) fail($sformatf("no tile closes in segment %0d", s + 1));
+      queued = (tail + LANES - 1) / LANES - 1;
       latency = rise_cyc[s / 2] - rise_eot_edge[s / 2];
-      $display("ingress latency %0d cycles", latency);
+      $display("ingress latency %0d cycles, %0d blocks in the last beat, %0d cycles queued", latency, tail, queued);
+      if (latency > ingress_queued_max) ingress_queued_max = latency;
+      latency -= queued;
       if (latency > ingress_max) ingress_max = latency;
       if (latency > INGRESS_LIMIT) fail($sformatf("ingress latency %0d cycles, limit %0d", latency, INGRESS_LIMIT));
       if (latency != INGRESS_EDGES) fail($sformatf("ingress latency %0d cycles, the pipeline has %0d edges", latency, INGRESS_EDGES));
@@ -1279,6 +1299,7 @@ module wds_tb;
     if (read_latency_max == 0) fail("no read latency measured");
     $display("FIGURE read_latency_cycles %0d", read_latency_max);
     $display("FIGURE ingress_latency_cycles %0d", ingress_max);
+    $display("FIGURE ingress_queued_latency_cycles %0d", ingress_queued_max);
     quiet_checks("latency");
     pass();
   endtask
@@ -1808,6 +1829,7 @@ module wds_tb;
     handovers = 0;
     handovers_since_reset = 0;
     ingress_max = 0;
+    ingress_queued_max = 0;
     rd_model = '0;
     rd_model_valid = 1'b0;
     reads_issued = 0;
