@@ -5,10 +5,11 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF  = signoff run signoff/wds.toml
+SIGNOFF_INT4 = signoff run signoff/wds_int4.toml
 JOBS    ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all vectors model-test bench bench-lanes mutants coverage ci test early own-checks signoff handoff clean
+.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks signoff handoff clean
 
 all: flow-final
 
@@ -38,6 +39,10 @@ bench-lanes:
 	$(PYTHON) scripts/bench_lanes/bench_lanes.py --lanes 3 --out build/bench_lanes/3
 	$(PYTHON) scripts/bench_lanes/bench_lanes.py --lanes 4 --out build/bench_lanes/4
 
+# The final revision's bench runs on the patched copy.
+bench-int4: int4-src
+	$(SIGNOFF_INT4) --only lock,design,bench --out build/signoff/int4-bench
+
 mutants:
 	$(SIGNOFF) --only mutants -j $(JOBS) --out build/signoff/mutants
 
@@ -51,7 +56,7 @@ coverage:
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_ODB)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-ci: model-test bench mutants coverage flow-check early
+ci: model-test bench bench-lanes bench-int4 xcheck mutants coverage flow-check early
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -30,10 +30,12 @@ lane's 128-bit result in the filling half of the buffer. One half fills while
 the array reads the other, and a half changes owner only by a handshake with
 the array's sequencer.
 
-Block ``b`` of a tile always goes to lane ``b mod LANES``. At four lanes,
-lane ``c`` writes bank column ``c`` and write steering needs no data
-crossbar. Below four lanes, write steering rotates the lane outputs onto
-columns ``b mod 4``.
+Block ``b`` of a tile always goes to lane ``b mod LANES`` and is written
+to bank column ``b mod 4``. The block is built at two lanes, so lane 0 feeds
+columns 0 and 2 and lane 1 feeds columns 1 and 3. Write steering picks each
+column's block from the lanes that can hold it, which at two lanes is a
+single lane, so it needs no data multiplexer. At three lanes every lane can
+reach every column, and at four lane ``c`` feeds column ``c``.
 
 1.2 Parameters
 --------------
@@ -50,9 +52,9 @@ the same at every value of ``LANES``.
      - Value
      - Meaning
    * - ``LANES``
-     - 4
-     - Decoder lanes. Accepted range 2 to 4. Each lane decodes one block of
-       16 weights a cycle.
+     - 2
+     - Decoder lanes. Accepted range 2 to 4, and the bench passes at each.
+       Each lane decodes one block of 16 weights a cycle.
    * - ``COLUMNS``
      - 4
      - Bank columns, each 128 bits of the 512-bit buffer word
@@ -100,9 +102,9 @@ register stages.
    * - Aligner
      - ``wds_aligner``
      - Window ring, offset loop
-     - Payload queue of 12 beats, window ring of 5 beats, descriptor groups
-       prefetched two deep, eight-entry descriptor queue, offsets for up to
-       four blocks a cycle
+     - Payload queue of 4 beats at two lanes (section 3.4), window ring of
+       5 beats, descriptor groups prefetched two deep, eight-entry
+       descriptor queue, offsets for up to ``LANES`` blocks a cycle
    * - Extractor
      - ``wds_extract``, one a lane
      - 2
@@ -288,12 +290,14 @@ How the figure is measured at the ports is given in Kisangani-WDS Interface,
 section 12.
 
 The bound holds for the pipeline alone. A block can also wait for issue
-behind earlier blocks of its own tile: a tile whose early beats hold many
-short blocks issues them at four a cycle, and its later blocks then wait for
-their beats and their turn. The last block of a 13-beat tile of that kind
-was traced at about 18 edges from its beat to its bank write, counted as
-above. The bench's figure does not cover such a block, and the definition
-leaves it out (Kisangani-WDS Design Review, finding S3).
+behind earlier blocks of its own tile, because blocks issue ``LANES`` a
+cycle. The last block of a beat that holds ``n`` block ends waits
+``ceil(n / LANES) - 1`` cycles. The worst case is a one-beat payload of 64
+empty zero-run blocks, whose last block takes 10 + 31 = 41 edges at two
+lanes (25 at four). The bench measures it in ``test=latency`` and prints it
+as ``ingress_queued_latency_cycles``, 41 at two lanes. Its
+``ingress_latency_cycles`` leaves that wait out, as the definition does
+(Kisangani-WDS Design Review, finding S3).
 
 3.2 Read pipeline
 -----------------
@@ -309,15 +313,15 @@ output, 150 ps of wire and 30 ps of multiplexer.
 --------------------------
 
 The offset loop is the critical path of the block and is one cycle by
-requirement. In each cycle the aligner adds up to four stated lengths to the
-carried offset and issues the longest prefix of blocks that lie wholly in the
+requirement. In each cycle the aligner adds up to ``LANES`` stated lengths
+to the carried offset and issues the longest prefix of blocks that lie wholly in the
 window, belong to the current tile and are not held back. A block is held
 back while the control enable is low, or while its half is busy. A half is
 busy from the issue of its last block until the sequencer releases it.
 Block 63 of a tile is also held until the tile's ``dma_eot``, or the
 ``dma_sot`` that cuts the tile, has arrived, so that ``dma_last`` is known
 when the block issues. The new offset, the number of beats to pop and the
-next four descriptors are registered in the same cycle. The descriptors come
+next descriptors are registered in the same cycle. The descriptors come
 from an eight-entry queue that shifts by the number of blocks issued. The
 queue is fed from descriptor groups of four, prefetched two deep. The header
 store registers both the current and the following group, addressed from the
@@ -330,10 +334,13 @@ first three valid ones. A pop moves only the ring pointers on the edge that
 ends the issue cycle. A popped entry is refilled one edge later at the
 earliest, while the first extractor stage still reads it. The ring refills
 from the payload queue up to two beats a cycle, and a beat bypasses the queue
-when the queue is empty. A run of dense blocks takes 512 bits a cycle. A
-window that advanced one edge later would still hold the beats consumed in
-the cycle before, and could then issue only two dense blocks a cycle, which
-no queue depth can make up for. The extractors read the ring directly, at the
+when the queue is empty. A run of dense blocks takes ``128 x LANES`` bits a
+cycle. At four lanes a window that advanced one edge later would still hold
+the beats consumed in the cycle before, and could then issue only two dense
+blocks a cycle, which no queue depth can make up for. The ring keeps five
+entries at every lane count, because the loop's view of three beats serves
+four lanes and costs two lanes nothing in the loop's depth. The extractors
+read the ring directly, at the
 11-bit position of the issue register: ring entry in bits 10:8 and bit in
 bits 7:0.
 
@@ -343,30 +350,71 @@ bits 7:0.
 Throughput is the number of cycles from the first to the last bank write of
 one half, both counted. It is measured on a sustained workload of mixed modes
 whose tiles carry at most 13 payload beats, with the FIFO kept non-empty and
-the sequencer releasing promptly. With four lanes a tile issues in 16 cycles
-and a half in 256 cycles, which is the limit. A tile of 3 header and 13
-payload beats arrives in 16 cycles, and the DMA keeps up. With fewer lanes the
-limit becomes ``16 x ceil(64 / LANES)``.
+the sequencer releasing promptly. A tile issues in ``ceil(64 / LANES)``
+cycles and a half of 16 tiles in ``16 x ceil(64 / LANES)``, which is the
+limit: 512 cycles at two lanes, 352 at three and 256 at four. A tile of 3
+header and 13 payload beats arrives in 16 cycles, so at two lanes the DMA is
+held back by its credits and the FIFO stays full.
 
 Tile follows tile with no idle cycle, because the next tile's header beats
 drain into the header store while the current tile's last payload beats are
 still in the window.
 
-A tile that follows another tile starts issue only once 8 of its payload
-beats are buffered, or all of them when it has fewer. The stream then runs
-that far ahead of the loop, and a tile whose dense blocks come first does not
-run dry: it takes two beats a cycle while one arrives, and needs at least 7
-of its beats buffered when it starts. A tile that starts from idle does not
-wait, which keeps its ingress latency.
+A tile that follows another tile starts issue only once ``LEAD`` of its
+payload beats are buffered, or all of them when it has fewer. A tile whose
+dense blocks come first takes ``LANES / 2`` beats a cycle while one arrives,
+so over 13 beats it must start with ``13 - 26 / LANES`` beats buffered, one
+more for the window, and at least 2, because a dense block can span two
+beats. ``LEAD`` is therefore ``max(2, 14 - floor(26 / LANES))``: 2 at two
+lanes, 6 at three and 8 at four. A tile that starts from idle does not wait,
+which keeps its ingress latency.
 
-The payload queue of 12 beats and the ring of 5 together hold 17 beats. They
-are sized on the tile that holds the most payload back within the 13-beat
-limit. Such a tile opens with 40 empty zero-run blocks (4 bits each, 160 bits
-in all) and ends with 24 dense blocks (3,072 bits), 13 payload beats in all.
-The 40 small blocks issue in ten groups of four, and the tile holds all 13 of
-its beats until group 10, while the next tile's header and about 3 of its
-payload beats arrive. The sum is 13 + 3 + 1 = 17, the last beat a spare for
-the ring, which keeps two of its five entries for the refill.
+The payload queue and the ring are sized on the tile that holds the most
+payload back within the 13-beat limit. Such a tile opens with 40 empty
+zero-run blocks (4 bits each, 160 bits in all) and ends with 24 dense blocks
+(3,072 bits), 13 payload beats in all. Its dense blocks issue in
+``D = ceil(24 / LANES)`` cycles and take 12 beats. During those cycles, one
+beat arriving a cycle, the rest of the tile, the next tile's 3 header beats
+and its ``LEAD`` payload beats must come in, so queue and ring must hold
+``13 - D + 3 + LEAD`` beats when the dense blocks start, and one spare for the
+ring, which keeps two of its entries for the refill. At four lanes the dense
+blocks take only 6 cycles, and the sum is capped at the whole tile with the
+next header and about 3 of its payload beats, 13 + 3 + 1 = 17. The capacity
+is therefore ``min(17, 13 - D + 3 + LEAD + 1)`` beats, of which the ring
+holds 5. The queue takes the rest, rounded up to an even count for its two
+banks and at least 4, as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - ``LANES``
+     - ``D``
+     - ``LEAD``
+     - Capacity
+     - Queue
+     - Half fill
+   * - 2
+     - 12
+     - 2
+     - 7
+     - 4
+     - 512
+   * - 3
+     - 8
+     - 6
+     - 15
+     - 10
+     - 352
+   * - 4
+     - 6
+     - 8
+     - 17
+     - 12
+     - 256
+
+The half fill in the last column is the bench's figure in ``test=workload``
+at each lane count, which holds that tile and its reverse among mixed tiles.
 
 4 Error handling
 ================
@@ -379,7 +427,7 @@ only two edges after issue. Blocks already written stay as they are. A tile
 that ends early has its missing blocks written as zeros. The aligner finds
 them when all the tile's received beats are in the window and the next block
 still does not fit, which costs one cycle for each truncated tile, and then
-issues them as zero blocks, up to four a cycle. Each event sets a
+issues them as zero blocks, up to ``LANES`` a cycle. Each event sets a
 sticky flag in the ERROR register through the status crossing. The events,
 their outcomes and their timing at the ports are given in Kisangani-WDS
 Interface, section 9.
@@ -429,14 +477,14 @@ timing or power is an estimate.
 
 The die is an L with its notch at the northeast. The notch is kept free of
 rows, cells, wires and supply grid for the array's sequencer. The arm heights
-are set by the upright banks. The south arm, and with it the notch, is as
-wide as two bank columns, each of two banks facing a 22 um channel. The
-corner takes the rest of the area that the utilization target gives, from the
-standard-cell area of the scan netlist, so the notch is 19.3% of the bounding
-box rather than the quarter first intended. Utilization is the standard-cell
-area of the scan netlist over the L core less the 12 macro footprints. The
-outline as built is derived in the following table from the cell area of
-run 05.
+are set by the upright banks. Each arm holds two bank columns, each of two
+banks facing a channel. At two lanes the corner needs no more width than an
+arm, so the corner is made as wide as an arm and the area that the
+utilization target gives sets that width, and with it the channel. The notch
+is then 23.3% of the bounding box. Utilization is the standard-cell area of
+the scan netlist over the L core less the 12 macro footprints. The outline
+is derived in the following table from the cell area of run 13, the first
+synthesis at two lanes.
 
 .. list-table::
    :header-rows: 1
@@ -446,11 +494,11 @@ run 05.
      - Value
      - Derivation
    * - Standard-cell area
-     - 12,650 um2
-     - Scan netlist of run 05
+     - 7,895.9 um2
+     - Scan netlist of run 13, 61,499 cells
    * - Free area
-     - 29,081 um2
-     - 12,650 / 0.435
+     - 18,151.5 um2
+     - 7,895.9 / 0.435
    * - Bank footprints
      - 11,235.8 um2
      - 8 x 16.72 x 84
@@ -458,47 +506,52 @@ run 05.
      - 1,123.6 um2
      - 4 x 8.36 x 33.6
    * - L core area, target
-     - 41,440 um2
-     - Free area plus macro footprints (12,359 um2)
+     - 30,510.9 um2
+     - Free area plus macro footprints (12,359.4 um2)
    * - West arm height (notch height)
      - 90.18 um
      - 84 um bank plus 6.18 um, 334 rows
    * - South arm height
      - 95.04 um
      - 84 um bank plus 11.04 um for the read output registers, 352 rows
+   * - Arm width, target
+     - 108.867 um
+     - 30,510.9 / (2 x 95.04 + 90.18), with the corner as wide as an arm
+   * - Channel
+     - 18.792 um
+     - (108.867 - 2 x 2.16) / 2 - 2 x 16.72 = 18.83, rounded down to two
+       sites
    * - South arm width (notch width)
-     - 115.236 um
-     - Two columns of 2 x 16.72 + 22, a 2.16 um gap between their backs and
-       2.16 um at the arm's end, 115.2 um, rounded up to two sites
+     - 108.864 um
+     - Two columns of 2 x 16.72 + 18.792, a 2.16 um gap between their
+       backs and 2.16 um at the arm's end, rounded up to two sites
    * - Corner width
-     - 164.700 um
-     - (41,440 - 115.236 x 95.04) / (95.04 + 90.18) = 164.60, rounded up to
-       two sites
+     - 108.972 um
+     - (30,510.9 - 108.864 x 95.04) / (95.04 + 90.18) = 108.87, rounded up
+       to two sites
    * - Core bounding box
-     - 279.936 x 185.22 um
-     - 164.700 + 115.236 by 95.04 + 90.18
+     - 217.836 x 185.22 um
+     - 108.972 + 108.864 by 95.04 + 90.18
    * - Die margin
      - 2.16 um
      - Eight rows on every side
    * - Die bounding box
-     - 284.256 x 189.540 um
-     - Core plus margins
+     - 222.156 x 189.540 um
+     - Core plus margins, 42,108 um2
    * - Notch
-     - 115.236 x 90.180 um
-     - 19.3% of the die bounding box
+     - 108.864 x 90.180 um
+     - 9,817 um2, 23.3% of the die bounding box
    * - L core area
-     - 41,458 um2
-     - At the rounded corner width
+     - 30,530.2 um2
+     - At the rounded widths
    * - Utilization
-     - 43.47%
-     - 12,650 / (41,458 - 12,359), run 05
+     - 43.45%
+     - 7,895.9 / (30,530.2 - 12,359.4), run 13
 
-The planned outline was 200.88 x 189.54 um with a notch of 98.28 x 90.18 um,
-derived from a planned cell area of 6,600 um2. The measured cell area is
-nearly twice that (section 13), and the generator derives the outline from
-the cell area of the scan netlist as synthesized. The outline is then fixed
-for both revisions. After the final drop the same outline is planned to hold
-about 47%.
+The outline of the four-lane netlist (runs 05 to 12) was 284.256 x 189.540 um
+with a notch of 115.236 x 90.180 um. The outline above is fixed for both
+revisions at RTL freeze, and the sign-off configuration holds the die area
+to it. After the final drop the same outline is planned to hold about 47%.
 
 The polygonal die carried through rows, tap cells, the supply grid and
 placement. Pins on the notch edges are drawn on their edges by the database
@@ -511,57 +564,43 @@ work in the bounding box (runs 02 and 03).
 -----------
 
 The regions follow the data flow. Each has its own standard-cell density
-budget, and none is planned above 50%. The planned contents and densities are
-given in the following table, at 0.135 um2 a cell on average.
+budget, and none is planned above 50%. Their contents are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 48 12 12 12
+   :widths: 20 80
 
    * - Region
      - Contents
-     - Cells
-     - Free area (um2)
-     - Density
    * - Corner (southwest)
      - DMA port registers at the west edge, the FIFO slices, marker store,
-       header store, payload queue, window, aligner, the four extractors,
-       registers and control
-     - 27,000
-     - 8,217
-     - 44%
+       header store, payload queue, window, aligner, both lanes with their
+       extractors, registers and control. Lane 0 feeds columns 0 and 2 and
+       lane 1 columns 1 and 3, so each lane lies between its column in the
+       west arm and its column in the south arm.
    * - West arm (north of the corner)
-     - Bank columns 0 and 1, each with lane 0 or 1 expansion, palette copy,
-       column logic and hold buffers in its channel
-     - 11,000
-     - 3,245
-     - 46%
+     - Bank columns 0 and 1, each with its column write registers and the
+       hold buffers of both banks in its channel
    * - South arm (east of the corner)
      - Bank columns 2 and 3 likewise, and the output registers of
        ``rd_data[511:256]`` along the south edge
-     - 11,000
-     - 3,723
-     - 40%
    * - Notch corner
      - Clock and reset pins, cfg_clk registers and crossings, in a 40 um
-       square around the inner corner of the L
-     - About 2,000
-     -
-     - Counted in the corner and arms
+       square around the inner corner of the L, counted in the corner and
+       arms
 
 The project's own floorplan check measures the density of each region,
-because sign-off counts utilization over the bounding box. On the outline of
-section 6.1 it measured 48.3% in the corner, 40.7% in the west arm, 34.7% in
-the south arm and 41.2% in the notch corner after placement in run 05, all
-below 50%.
+because sign-off counts utilization over the bounding box. Its figures for
+each run are given in the run records.
 
 6.3 Macro placement
 -------------------
 
 All macro pins are on one short edge. The two banks of a column stand upright
 and face each other across a channel, the west bank mirrored (MY) and the east
-bank unmirrored (R0). The pin edges of a column's two banks are 22 um apart,
-which is the channel, and the backs of the two columns in an arm are 2.16 um
+bank unmirrored (R0). The pin edges of a column's two banks are 18.792 um
+apart, which is the channel, and the backs of the two columns in an arm are 2.16 um
 apart. A strip of 3 um at each pin edge is a soft placement blockage, which
 placement leaves free, so that about five hold buffers fit beside each macro
 input in later repair. The lane cells that do not fit in a
@@ -713,7 +752,7 @@ SS with derates and uncertainty.
 
    * - Path
      - Budget
-   * - Offset loop (10-bit sum of the carried offset and four lengths, issue
+   * - Offset loop (10-bit sum of the carried offset and ``LANES`` lengths, issue
        prefix, select)
      - About 22 gate levels in 700 ps, with LVT and SLVT cells in the loop
    * - Offset loop to window advance
@@ -1080,51 +1119,35 @@ a scan shift simulation of the routed netlist, which has not yet been run.
 13 Size and Vt mix
 ==================
 
-The size at four lanes is given in the following table. The split by part is
-the first estimate, kept for reference. The totals below it are measured on
-the netlist of run 05.
+The size is given in the following table, measured on the netlist of run
+13 at two lanes.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 20 20
 
-   * - Part
-     - Cells
-     - Note
-   * - Extractors
-     - 10,000
-     - First estimate
-   * - Expansion crossbars and palette lookups
-     - 18,000
-     - First estimate
-   * - Header store, payload queue, window and marker store
-     - 5,000
-     - First estimate
-   * - Bank column logic
-     - 4,000
-     - First estimate
-   * - Ingress, aligner, registers and control
-     - 12,000
-     - First estimate
-   * - Total, first estimate
-     - 49,000
-     - About 9,200 flops, 6,600 um2 planned
-   * - Total at synthesis
-     - 96,867
-     - Run 05, 12,792 scan flops
+   * - Item
+     - Value
+     - Source
+   * - Cells at synthesis
+     - 61,499
+     - Run 13
+   * - Scan flops
+     - 8,907
+     - Run 13
    * - Standard-cell area, scan netlist
-     - 12,650 um2
-     - Run 05
+     - 7,895.9 um2
+     - Run 13
    * - Macro area
-     - 12,359 um2
+     - 12,359.4 um2
      - 8 banks and 4 FIFO slices
 
-The count is about twice the first estimate, and most of the growth is in the
-aligner, whose payload queue and window ring hold 17 beats (run 01). It stays
-below the size ceiling of 98,000 cells of the sign-off limits. ``LANES``
-stays 4. Two lanes would still take about 70,000 cells and three about
-84,000, while a half would then take 512 or 352 cycles against the fill time
-of 256 (run 01).
+The first estimate was 49,000 cells at four lanes. The first synthesis
+counted 96,171 at four lanes (run 01). The lane count was then set to the
+value of the accepted range that comes nearest the estimate, which is two,
+and the payload queue was sized for it (section 3.4). The count at two lanes
+is the block's planned size from then on, and the final drop's 8% keeps it
+well below the ceiling of 98,000 cells of the sign-off limits.
 
 SLVT cells are kept to at most 35% of all cells. The offset loop may use LVT
 and SLVT cells within that limit. The project's own Vt-mix script counts the
@@ -1157,35 +1180,124 @@ in the following table.
    * - Crossing bound
      - 0.937 ns
    * - Goals
-     - ``bench_half_fill_cycles`` at most 256,
-       ``bench_max_read_latency_cycles`` at most 4,
-       ``bench_max_ingress_latency_cycles`` at most 14
+     - ``bench_half_fill_cycles`` at most 512,
+       ``bench_read_latency_cycles`` at most 4,
+       ``bench_ingress_latency_cycles`` at most 14, ``die_area_um2`` at
+       most the bounding box of section 6.1
    * - Bench figures
      - ``half_fill_cycles`` from the workload run, ``read_latency_cycles``
        and ``ingress_latency_cycles`` as the largest seen in each run
    * - Final revision
-     - Variant ``int4`` of the same configuration (``-D variant=int4``),
-       with a frozen table that holds pins, pin order and outline to the
-       base revision's routed database
+     - ``signoff/wds_int4.toml``, with a frozen table that holds pins, pin
+       order and outline to the base revision's routed database
 
-The half-fill goal is written for four lanes, and is recomputed as
-``16 x ceil(64 / LANES)`` if the first synthesis sets fewer lanes.
+The half-fill goal is written for two lanes, ``16 x ceil(64 / 2)``.
 
-15 Final drop
-=============
+15 Final revision: INT4 block mode
+==================================
 
-The final revision adds an INT4 block mode after RTL freeze. Each lane
-unpacks 4-bit weights, subtracts a per-block zero point, shifts by a
-per-block 2-bit exponent and saturates to INT8. The base revision leaves
-room for it as follows.
+The final revision adds block code 4, INT4, after RTL freeze. It is enabled
+by CTRL bit 1 (``int4_enable``). Each lane unpacks sixteen 4-bit weight codes,
+subtracts the block's zero point, shifts the difference left by the block's
+exponent and saturates the result to INT8. The mode adds no port, and the
+final revision keeps the base revision's outline, pins, macro placement and
+power grid. The base revision is unchanged by it.
 
-* Code 4 is reserved and is flagged as a reserved code in the base revision.
-* CTRL bit 1 is reserved and reads zero. It becomes ``int4_enable``, which is
-  sampled at each tile's ``dma_sot`` beat.
-* The lane stage that the mode adds brings the ingress latency to 11 edges,
-  within the bound of 14.
-* About 8% more logic fits the same outline at about 47% utilization.
-* No port is added, and pins, pin order and outline stay as they are.
+15.1 Block format
+-----------------
 
-The drop is a patch applied to a copy of the frozen RTL, and its flow reuses
-the base revision's floorplan, pins and grid.
+An INT4 block is 74 bits long, and its stated length must be 74. Its fields
+are read from the least significant bit upwards, as the following table
+gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 64
+
+   * - Bits
+     - Field
+     - Content
+   * - ``[7:0]``
+     - ``z``
+     - Zero point, signed two's complement, -128 to 127
+   * - ``[9:8]``
+     - ``e``
+     - Exponent, unsigned, 0 to 3
+   * - ``[10+4w+3 : 10+4w]``
+     - ``q[w]``
+     - Code of weight ``w`` (0 to 15), unsigned, 0 to 15
+
+15.2 Arithmetic
+---------------
+
+Weight ``w`` of the block is
+
+``W[w] = clamp((q[w] - z) * 2^e, -128, 127)``
+
+computed exactly, so that no rounding takes place. The difference
+``q[w] - z`` lies in -127 to 143 and needs 9 signed bits. The shifted value
+lies in -1,016 to 1,144 and needs 12 signed bits, from which the clamp gives
+the INT8 weight.
+
+The widths are chosen so that legal blocks reach both rails. The upper rail,
+127, is reached at every exponent, for example by ``q`` = 15 and ``z`` = -112
+at ``e`` = 0. The lower rail, -128, needs ``e`` of at least 1, because
+``q - z`` is at least -127, and is reached for example by ``q`` = 0 and
+``z`` = 127 at ``e`` = 1 (-254). A 4-bit zero point of 0 to 15 would keep
+``(q - z) * 8`` within -120 to 120, so that neither rail could be reached.
+
+15.3 Enable and errors
+----------------------
+
+``int4_enable`` is CTRL bit 1, read-write, reset to 0 by ``cfg_rst_n``. It
+reaches the core with the rest of the control value (Kisangani-WDS
+Interface, section 8). The core's copy is sampled on the ``core_clk`` edge
+that registers a tile's ``dma_sot`` beat at the port, and the sampled value
+travels with the tile, so that every block of the tile is decoded in the mode
+that was current when its first beat arrived.
+
+* A tile whose ``dma_sot`` beat is registered after the requester has sampled
+  ``ctrl_ack`` of a CTRL write is decoded with the new value. A tile whose
+  ``dma_sot`` beat was registered before the edge that sampled the write
+  request is decoded with the old value. A tile in between may be decoded
+  with either.
+* With the mode disabled for a tile, code 4 is reserved, as in the base
+  revision. The block sets the reserved-code error flag, and it and every
+  later block of its tile are written as zeros.
+* With the mode enabled, a code-4 block whose stated length is not 74 sets
+  the length-mismatch flag and is handled as any malformed block.
+  Codes 5 to 7 stay reserved.
+* After a ``core_rst_n`` pulse alone, the first tile is decoded with the
+  current CTRL value, because no credit is returned before that value has
+  reached the core (finding S2).
+* After a ``cfg_rst_n`` pulse alone, the core's copy returns to the reset
+  value 0x0000_0001 at once. Tiles whose ``dma_sot`` beat is registered from
+  then on are decoded with the mode disabled until CTRL is written again.
+
+The ID register reads 0x5744_5301 in the final revision.
+
+15.4 Pipeline and performance
+-----------------------------
+
+Each lane gains a third register stage after its second stage, which every
+block passes, so that the lanes stay in step. The stage takes the INT4
+arithmetic of code-4 blocks, and other blocks pass through it unchanged.
+The ingress latency is therefore 11 edges in the final revision, against the
+bound of 14. The read latency stays 3 cycles. An INT4 block issues like any
+other block, so the half fill stays ``16 x ceil(64 / LANES)``, 512 cycles at
+two lanes, with INT4 tiles in the workload.
+
+15.5 Implementation
+-------------------
+
+The drop is a patch set in ``eco/int4/``, against the RTL, the reference
+model and the bench of the frozen base revision. ``make`` applies it to a
+copy of those files in the build folder, so that the base revision's files
+stay as they are and its database can always be rebuilt. The final
+revision's flow takes the outline, macro placement, pins and power grid
+from the base revision's routed database by query, and is then placed,
+given its scan chains and clock tree, routed and closed like the base, with
+its own ECO stage. Its sign-off configuration ``signoff/wds_int4.toml``
+includes the same locked limits and holds pins, pin order and outline to the
+base revision's routed database. Its utilization target is about 47% of the
+same L core less the macros.

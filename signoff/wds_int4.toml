@@ -1,0 +1,100 @@
+# ==============================================================================
+# wds_int4.toml  Sign-off configuration of the final revision
+# ==============================================================================
+
+include = "signoff/wds.limits.toml"
+name    = "wds_int4"
+design  = "eco/int4/design.json"
+
+[files]
+synth = "build/int4/flow/results/asap7/wds/base/1_2_yosys.v"
+odb   = "build/int4/flow/results/asap7/wds/base/6_final.odb"
+gds   = "build/int4/flow/results/asap7/wds/base/6_final.gds"
+
+# Outline and pins stay those of the base revision's routed database.
+[frozen]
+start  = "build/flow/results/asap7/wds/base/6_final.odb"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the final revision keeps the base revision's outline and every pin"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of the register file has the wrong ports.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops before the floorplan and are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctrl_addr[0]", "ctrl_addr[1]", "ctrl_wdata[7]", "ctrl_wdata[8]", "ctrl_wdata[9]", "ctrl_wdata[10]", "ctrl_wdata[11]", "ctrl_wdata[12]", "ctrl_wdata[13]", "ctrl_wdata[14]", "ctrl_wdata[15]", "ctrl_wdata[16]", "ctrl_wdata[17]", "ctrl_wdata[18]", "ctrl_wdata[19]", "ctrl_wdata[20]", "ctrl_wdata[21]", "ctrl_wdata[22]", "ctrl_wdata[23]", "ctrl_wdata[24]", "ctrl_wdata[25]", "ctrl_wdata[26]", "ctrl_wdata[27]", "ctrl_wdata[28]", "ctrl_wdata[29]", "ctrl_wdata[30]", "ctrl_wdata[31]"]
+reason = "the control port ignores the byte-address bits below a word, and no writable field reaches above bit 6 (ERROR), so the register map reserves the higher write-data bits"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each synchronized into both domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "cfg_rst_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode passes each reset pin straight to its registers, and the tester drives it synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["*control_request", "*control_seen", "*status_request", "*status_seen"]
+reason = "request and acknowledge toggles of the control and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["*control_held", "*status_held"]
+reason = "words held from their request toggle until the acknowledge returns"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The base revision's die bounding box, held by both revisions.
+[[goal]]
+figure = "die_area_um2"
+max    = 42107.5
