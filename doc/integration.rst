@@ -11,47 +11,52 @@ Kisangani-WDS Integration
 
 Kisangani-WDS is the weight decompression streamer of one NPU core, and each
 of the four cores has one instance. It is a hard block with an L-shaped
-outline. The array's sequencer sits in the notch, next to the handshake
-pins. Both revisions, the base and the final one with the INT4 mode, have the
-same outline, pins and pin order, so the chip can be built on the base
-revision and take the final one without change. The ports and protocols are
-specified in Kisangani-WDS Interface, and the design in Kisangani-WDS
-Specification.
+outline and two decoder lanes. The array's sequencer sits in the notch, next
+to the handshake pins. The ports and protocols are specified in
+Kisangani-WDS Interface, and the design in Kisangani-WDS Specification.
 
-2 Outline and notch
-===================
+2 Revisions
+===========
 
-The outline is given in the following table in block coordinates, with the
-origin at the southwest corner of the die. The values are those of the
-floorplan of run 05, made from the RTL of commit e881f99. The LEF abstract of
-each hand-off gives the exact outline.
+Two revisions are delivered. The base revision closes without the INT4 block
+mode, and the final revision adds it (Kisangani-WDS Specification,
+section 15). Both have the same outline, pins, pin order, macro placement and
+supply grid, so the chip can be built on the base revision and take the final
+one without change. The final revision's sign-off holds its outline, pins and
+pin order to the base revision's routed database. The revisions differ only
+as the following table gives.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 28 36 36
 
    * - Item
-     - Value, run 05
-   * - Die bounding box
-     - 284.256 x 189.540 um
-   * - Die outline, counter-clockwise
-     - (0, 0), (284.256, 0), (284.256, 99.36), (169.020, 99.36),
-       (169.020, 189.54), (0, 189.54)
-   * - Notch, northeast
-     - 115.236 x 90.180 um, from (169.020, 99.36) to (284.256, 189.54), 19.3%
-       of the bounding box
-   * - Corner width and arm heights
-     - Corner 164.700 um wide, west arm 90.18 um high (the notch height),
-       south arm 95.04 um high
-   * - Core margin
-     - 2.16 um on every edge
-   * - Core area of the L
-     - 41,458 um2, of which 12,359 um2 are macro footprints
+     - Base revision
+     - Final revision
+   * - INT4 block mode (code 4)
+     - None, code 4 is reserved
+     - Decoded in tiles that start with ``int4_enable`` set
+   * - CTRL bit 1
+     - Reserved, reads zero
+     - ``int4_enable``, read-write, reset to 0
+   * - ID register
+     - 0x5744_5300
+     - 0x5744_5301
+   * - Ingress latency
+     - 10 edges
+     - 11 edges
 
-The notch is smaller than a quarter of the bounding box because the arms are
-set by the 84 um banks: the south arm, and with it the notch, is two bank
-columns wide. The planned outline of 200.88 x 189.54 um rested on a cell area
-about half the measured one.
+Both latencies are within the bound of 14 cycles. The read latency and the
+half fill time are the same in both revisions, as measured in Kisangani-WDS
+Interface, section 12.
+
+3 Outline and notch
+===================
+
+The outline is the same for both revisions. Its shape, dimensions and
+derivation are given in Kisangani-WDS Specification, section 6.1, and the LEF
+abstract of each hand-off gives the exact outline in block coordinates, with
+the origin at the southwest corner of the die. The notch is at the northeast.
 
 The notch holds no rows, cells, wires or supply grid of the block. Chip wires
 cross the block only on M9 and above, because the block uses M1 to M7 for
@@ -60,17 +65,17 @@ outline, the abstract is the bounding box with the notch covered by placement
 and routing blockages on every layer, and the notch is then stated in the
 abstract.
 
-The polygonal die carried through rows, tap cells, the supply grid and
-placement in runs 02 and 03. The pins on the notch edges are drawn on their
-edges on routing tracks, and the notch also holds a hard placement blockage
-and an obstruction on every routing layer, because global placement and
-routing work in the bounding box.
+The pins on the notch edges are drawn on those edges, on routing tracks of
+their layers. Inside the block the notch holds a hard placement blockage and
+an obstruction on every routing layer, because global placement and routing
+work in the bounding box.
 
-3 Pins
+4 Pins
 ======
 
 The pins are placed by interface on the edges that the following table
-gives. The exact places are in the LEF abstract.
+gives. Every port is listed with its edge in Kisangani-WDS Interface,
+section 2.
 
 .. list-table::
    :header-rows: 1
@@ -101,13 +106,24 @@ gives. The exact places are in the LEF abstract.
      - M5
      - 27
 
-4 Supply
+The exact places are in the pin table, which ``make handoff`` writes from the
+routed database into the hand-off folder (``build/handoff/wds_pins.csv``)
+beside the LEF abstract. It has one line for each pin shape, with the port,
+its direction, its layer and the centre of the shape in um, in the same
+block coordinates as the abstract. The table is the same for both revisions.
+
+5 Supply
 ========
 
 The supply pins are horizontal M8 straps of VDD and VSS, 1.6 um wide, with
 each net repeating every 21.6 um across both arms and the corner. The chip's
-M9 grid must connect to every strap. The planned load is 82 mW at 0.7 V, or
-about 117 mA on each rail, of which 52 mW is in the SRAM macros. The
+M9 grid must connect to every strap, and no strap enters the notch. The grid
+below the straps is given in Kisangani-WDS Specification, section 10.1, and
+is the same in both revisions.
+
+The planned load is 82 mW at 0.7 V, or about 117 mA on each rail, of which
+52 mW is in the SRAM macros (Kisangani-WDS Specification, section 10.2). The
+macro part rests on the planned 5 mW a bank and 3 mW a FIFO slice, and the
 standard-cell part is an estimate until the power check of the workload run
 gives its figure.
 
@@ -116,7 +132,7 @@ from its M8 pins to its cells and macros. The drop in the chip's grid from
 the bumps to those pins comes on top, and the chip's own budget must leave
 room for the block's share.
 
-5 Clocks and resets
+6 Clocks and resets
 ===================
 
 The chip provides the clocks and resets listed in the following table.
@@ -128,10 +144,9 @@ The chip provides the clocks and resets listed in the following table.
    * - Pin
      - Requirement
    * - ``core_clk``
-     - 1.067 GHz in operation, 100 MHz in scan. Setup is met with 30 ps of
-       uncertainty and hold with 8 ps. The planned insertion delay inside
-       the block is about 300 ps, and the Liberty view gives the figure to
-       balance against.
+     - 1.067 GHz (0.937 ns) in operation, 100 MHz in scan. Setup is met with
+       30 ps of uncertainty and hold with 8 ps. The planned insertion delay
+       inside the block is about 300 ps.
    * - ``cfg_clk``
      - 200 MHz in operation, asynchronous to ``core_clk``. 100 MHz in scan.
    * - ``core_rst_n``
@@ -140,17 +155,21 @@ The chip provides the clocks and resets listed in the following table.
        counter and the sequencer's view of the halves must be reset with it.
    * - ``cfg_rst_n``
      - Active low, asynchronous. At least 20 ns low, with both clocks
-       running.
+       running. It resets CTRL, and with it ``int4_enable`` in the final
+       revision.
    * - ``test_mode``
      - Static. Low in operation. High in scan, where it opens the clock
        gates and passes the reset pins straight to the registers.
    * - ``scan_en``
      - Shift enable, low in operation
 
-Either reset may be applied alone. What a reset of one domain does is given
-in Kisangani-WDS Interface, section 10.
+Either reset may be applied alone or both together, at any time relative to
+either clock. The minimum length of 20 ns holds in every case, and a shorter
+pulse is not allowed, because it may reset one domain only in part. The
+length is derived in Kisangani-WDS Specification, section 8.3. What a reset
+does at each port is given in Kisangani-WDS Interface, section 10.
 
-6 DMA
+7 DMA
 =====
 
 The reordering DMA must follow the credit protocol of Kisangani-WDS
@@ -163,26 +182,115 @@ and ``dma_eot``, and the last tile of a weight set with ``dma_last`` on its
 ``dma_eot`` beat. Full throughput needs tiles of at most 13 payload beats,
 sent one beat a cycle.
 
-7 Sequencer
+In the final revision a tile takes its INT4 mode when its first beat is
+sampled at the port, and keeps it whatever happens to CTRL afterwards
+(section 9).
+
+8 Sequencer
 ===========
 
 The array's sequencer must follow the handshakes of Kisangani-WDS Interface,
-section 6. It reads a half only between its fill handshake and its release
-handshake, and a read outside that window returns zero. It resets its view
-of both halves with ``core_rst_n``, because a core reset returns both halves
-to the streamer. The streamer fills a half in 256 cycles. It issues into a
-released half no earlier than the edge after the release, and its first
-write there comes at least six edges after the release edge. If the
-sequencer holds a half for longer than the streamer takes to fill the other
-one, the streamer stalls and stops returning credits until the release.
+section 6. Its obligations are listed in the following table.
 
-8 Boundary timing
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - Obligation
+   * - Fill handshake
+     - Complete it by driving ``seq_fill_ready[h]`` high while
+       ``seq_fill_valid[h]`` is high. The ready may be held high. Half ``h``
+       belongs to the sequencer from the edge after the handshake edge.
+   * - Reads
+     - Read a half only between its fill handshake and its release
+       handshake. A read sampled on the fill handshake edge, or outside that
+       window, returns zero and does not enable the banks.
+   * - Release handshake
+     - Drive ``seq_release_valid[h]`` high once the reads of half ``h`` are
+       done, and hold it until ``seq_release_ready[h]`` is also high. A read
+       sampled on the release edge still returns the stored word. The
+       streamer writes the half again no earlier than the sixth edge after
+       the release edge.
+   * - Holding a half
+     - For full throughput, release a half within the time that the
+       streamer takes to fill the other one, 512 cycles at two lanes. A
+       longer hold stalls decoding, fills the FIFO and stops the credits
+       until the release. Nothing is lost.
+   * - ``core_rst_n``
+     - Reset the sequencer's own view of both halves with it, because a core
+       reset returns both halves to the streamer. The block ignores the
+       ``seq_*`` inputs and holds its ``seq_*`` outputs low while the core
+       is in reset. Blocks in flight are lost, and their half is not handed
+       over.
+   * - ``cfg_rst_n`` alone
+     - None. The handshakes continue as before, and none is lost.
+
+The half fill time is the same in both revisions, with or without INT4 tiles
+(Kisangani-WDS Interface, section 12).
+
+9 Control registers
+===================
+
+The control port is a request and acknowledge port on ``cfg_clk`` with a
+12-bit byte address and 32-bit data, specified in Kisangani-WDS Interface,
+section 8. Its registers are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 10 22 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x5744_5300 (base), 0x5744_5301 (final)
+     - Block identity, revision in bits 7:0
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x0000_0001
+     - Bit 0 ``enable``, bit 1 ``int4_enable`` (final revision only)
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - Half owners, idle, control value delivered
+   * - 0x00C
+     - ERROR
+     - RW1C
+     - 0
+     - Sticky error flags, bits 6:0
+   * - 0x010
+     - TILES
+     - RO
+     - 0
+     - Tiles written since the last core reset
+
+CTRL and ERROR are reset by ``cfg_rst_n`` only. In the base revision CTRL
+bit 1 is reserved, reads zero and ignores writes. Software tells the
+revisions apart by ID bits 7:0.
+
+To switch the INT4 mode in the final revision, software writes CTRL and
+waits for the write's acknowledge before the DMA sends the first tile that
+must be decoded in the new mode. A tile whose first beat is sampled while
+the write is under way may be decoded in either mode. After a ``cfg_rst_n``
+pulse the mode is disabled and must be written again. A ``core_rst_n``
+pulse alone keeps it, and the first tile after that reset is decoded with
+it. The exact rules are given in Kisangani-WDS Interface, section 8.4.
+
+10 Boundary timing
+==================
 
 Port delays count from the mean clock arrival at the block's registers. The
 budgets outside the block are given in the following table. Inside, the
-block meets the rest of the period at SS with 5% derates, and the port
-registers lie within 47 ps of the mean clock arrival.
+block is designed to meet the rest of the period at SS with 5% derates, and
+to keep its port registers within 47 ps of the mean clock arrival. Whether
+it does is shown by sign-off (section 12).
 
 .. list-table::
    :header-rows: 1
@@ -217,14 +325,27 @@ The minimum outside delay is zero on every port. Every output comes
 straight from a register, and every ``core_clk`` input reaches a register
 within the cycle. The control port inputs pass through the address decode to
 the acknowledge and read data registers, within the control port's budget.
-The reset pins go only to synchronizers.
+The reset pins go only to synchronizers. The budgets are the same in both
+revisions.
 
-9 Hand-off views
-================
+The Liberty views of the hand-off are timing models extracted from the
+routed block with its parasitics, one at SS and one at FF. They are made in
+the functional mode, with ``scan_en`` held low and without the input driver
+of the constraints, because the model would otherwise count the driver's
+delay into every arc. They give each input's setup and hold and each
+output's delay against the block's clock pins, with the block's own clock
+tree propagated, so the insertion delay inside the block is part of the
+arcs. The chip is timed against these views. They do not cover the shift
+and capture modes, and no TT view is made.
 
-``make handoff`` builds the hand-off views of a revision into
-``build/handoff/``. The views are listed in the following table. The exact
-file list is given by the Makefile.
+11 Hand-off views
+=================
+
+``make handoff`` builds the hand-off views of the base revision into
+``build/handoff/``, and ``make int4-flow-handoff`` builds those of the final
+revision. Both targets write to the same folder, so the views of one
+revision must be moved before the other's are built. The views are listed in
+the following table, and the exact file list is given by the Makefile.
 
 .. list-table::
    :header-rows: 1
@@ -237,81 +358,55 @@ file list is given by the Makefile.
    * - LEF
      - Abstract with the outline, notch, pins and obstructions
    * - Liberty
-     - Timing model of the block at SS, TT and FF
+     - Timing models of the block at SS and FF (section 10)
    * - Netlist
      - Verilog netlist of the routed block, with scan
    * - SPEF
      - Extracted parasitics of the routed block
    * - SDC
-     - Constraints by mode: func, shift and capture
+     - Constraints by mode (func, shift and capture), and the functional
+       constraints as the hand-off session wrote them
+   * - Pin table
+     - Every pin shape with its layer and place (section 4)
 
-10 Status
-=========
+12 Verification state and limits
+================================
 
-This section records the state of the design at run 11, a ``make signoff``
-from a clean checkout of commit ca5ec40, with the RTL of commit e881f99,
-which is the frozen base revision. The design is routed and streamed to GDS,
-and it is not signed off. The final revision has not been started.
+Both revisions pass their testbench on the RTL at two lanes. The base
+revision's bench is ``make bench`` and the final revision's is
+``make bench-int4``, and their measured figures are listed in Kisangani-WDS
+Interface, section 12. The two-lane netlist has been synthesized, and its
+size is given in Kisangani-WDS Specification, section 13. Placement, routing
+and sign-off of either revision at two lanes have not yet been recorded, so
+the views of section 11 and the block's timing, IR drop, DRC and LVS results
+are still to come.
+The layout and sign-off runs recorded so far were made on a four-lane netlist
+in a larger outline and do not describe the delivered block.
 
-The items that are closed in the base revision are listed in the following
-table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - Item
-     - State
-   * - RTL, reference model and bench
-     - Full size at four lanes. The twelve bench runs pass on the RTL and on
-       the final netlist: half fill 256 cycles, read latency 3, ingress
-       latency 10.
-   * - Mutants, coverage and four-state reset check
-     - 27 of 30 mutants caught, 20 of 20 in control, the three survivors
-       shown equivalent. Coverage 99.74% of lines and 99.65% of branches, in
-       CI. The four-state reset simulation passes.
-   * - Equivalence, structure, crossings
-     - Pass in sign-off (equivalence with ``scan_en`` at 0)
-   * - Floorplan, placement and scan
-     - Utilization 43.47% of the scan netlist, SLVT 5.4% of the routed
-       cells. Sixteen chains shift in simulation on the routed netlist.
-       ``test_mode``, the scan inputs and the scan outputs are buffered.
-   * - Routing, DRC, LVS, grid and IR drop
-     - No router violation, 880,383 um of wire on M2 to M7, DRC and LVS
-       pass, static drop 2.56% (17.9 mV) at 143.9 mW (an estimate, with the
-       macros' abstract models)
-   * - Clock slew
-     - 35.5 ps at TT against 60 ps
-   * - Hand-off views
-     - ``make handoff`` writes GDS, LEF, netlist, SPEF, SDC, pin table and a
-       Liberty view for each corner from the routed database
-
-The items that are still open are listed in the following table, and each
-stands in ``signoff/pending`` with its figure.
+The items that rest on estimates or were not checked are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 30 70
 
    * - Item
      - State
-   * - Setup at SS
-     - -41.1 ps on 68 endpoints, on the offset loop's fan-out to lane 0's
-       extractor, 43 ps of it clock skew. Met at TT and FF.
-   * - Hold
-     - -3.0 ps at FF in the functional mode (4 endpoints), -12.6 ps on the
-       reset pins in the test modes
-   * - Clock tree
-     - Register skew 151 ps at SS against the plan's 30 ps, insertion
-       357 ps, array read port registers up to 52.7 ps from the mean against
-       46.9 ps
-   * - Slew of data pins
-     - 150 pins over 0.32 ns at SS after extraction, 0.386 ns at the worst
-   * - ECO stage
-     - Not on the path to GDS. On run 11's database it routed clean and
-       took setup to -17.7 ps, but left a new hold miss of -41.9 ps at SS
-       on one scan input (run 12)
+   * - SRAM macro timing
+     - The ``fakeram_256x128`` and ``fakeregfile_128x64`` macros have a
+       typical Liberty view only. The SS and FF analyses use that view with
+       a 10% derate, so every path through a macro, and the Liberty views of
+       the block, are estimates there.
+   * - Power and IR drop
+     - The macro power comes from the same typical-only views, and the
+       macro models are abstract. The power figure and the static drop that
+       rests on it are estimates. Only the static drop is analysed.
    * - Ingress latency of held blocks
-     - Open, listed as finding S3 of Kisangani-WDS Design Review
-   * - Final revision
-     - Not started
+     - The bound of 14 cycles holds for a block whose issue is not held
+       behind earlier blocks of its own tile. A held block can take up to
+       41 edges in the base revision and 42 in the final revision, as
+       Kisangani-WDS Specification, section 3.1 derives. The finding stays
+       open in Kisangani-WDS Design Review.
+   * - Chip level
+     - No timing or drop analysis has been run with the block's views in a
+       chip. The chip's share of the IR drop is the chip's to check.

@@ -16,6 +16,32 @@ beside the clock, reset and test pins. Every interface except the control
 port runs on ``core_clk``. The control port runs on ``cfg_clk``. All ports
 exist in both revisions with the same names, widths and places.
 
+The final revision adds the INT4 block mode of Kisangani-WDS Specification,
+section 15. It differs from the base revision at the ports and registers
+only as the following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - ID register
+     - 0x5744_5300
+     - 0x5744_5301
+   * - CTRL bit 1
+     - Reserved, reads zero
+     - ``int4_enable``, read-write, reset to 0
+   * - Block code 4
+     - Reserved
+     - INT4 in a tile started with ``int4_enable`` set, reserved otherwise
+   * - Ingress latency
+     - 10 edges
+     - 11 edges
+
+Every other behaviour in this document holds for both revisions.
+
 Throughout this document an edge is a rising edge of the clock named. A
 signal is sampled on an edge when a register loads it on that edge, and a
 registered output that loads on edge ``k`` can be sampled outside on edge
@@ -292,7 +318,8 @@ A tile is sent as three header beats followed by its payload beats. Header
 bit ``j`` is ``dma_data[j mod 256]`` of header beat ``j / 256``. Payload bit
 ``j`` is ``dma_data[j mod 256]`` of payload beat ``j / 256``. The header
 fields, the block codes and the rules for a well-formed block are given in
-Kisangani-WDS Specification, section 2. The payload of a tile is the sum of
+Kisangani-WDS Specification, section 2, and the INT4 block of the final
+revision in section 15 of that document. The payload of a tile is the sum of
 its 64 stated lengths, whatever their codes, rounded up to whole beats. The
 pad bits of the last payload beat are ignored.
 
@@ -410,7 +437,8 @@ Let R be the ``cfg_clk`` edge that samples the request.
 * For a write to CTRL, CTRL takes the new value on edge R, and ``ctrl_ack``
   is high only once the value has reached the core and the crossing's
   acknowledge has come back. With both domains out of reset this takes at
-  most 8 ``cfg_clk`` cycles after R. The bench measures 6 (``test=ctrl``).
+  most 8 ``cfg_clk`` cycles after R. The bench measures 6 in both
+  revisions (``test=ctrl`` of ``make bench`` and of ``make bench-int4``).
 * ``ctrl_ack`` is high for one cycle. ``ctrl_rdata`` carries the read data in
   that cycle and is zero at every other time, and for writes.
 * The block ignores ``ctrl_req`` on the edge on which it drives ``ctrl_ack``
@@ -442,9 +470,8 @@ The registers are listed in the following table.
    * - 0x000
      - ID
      - RO
-     - 0x5744_5300
-     - Block identity, with the revision in bits 7:0 (0x00 in the base
-       revision)
+     - 0x5744_5300 (base), 0x5744_5301 (final)
+     - Block identity, with the revision in bits 7:0
    * - 0x004
      - CTRL
      - RW
@@ -483,10 +510,15 @@ core. Their fields are given in the following table.
      - 1 lets the aligner issue blocks. 0 stops issue after the blocks
        already issued. The FIFO then fills and credits stop. Nothing is lost.
    * - CTRL
-     - 31:1
+     - 1
+     - ``int4_enable``
+     - Final revision. 1 decodes code 4 as INT4 in the tiles that start
+       after the value has reached the core (section 8.4). In the base
+       revision the bit is reserved, reads zero and ignores writes.
+   * - CTRL
+     - 31:2
      - Reserved
-     - Read zero, writes ignored. Bit 1 becomes ``int4_enable`` in the final
-       revision.
+     - Read zero, writes ignored
    * - STATUS
      - 1:0
      - ``sequencer_owns``
@@ -526,6 +558,35 @@ bit clears it on edge R. An event that a snapshot sets on edge R itself
 leaves the bit set, because the event wins over the clear, and one that
 arrives after R sets it again.
 
+8.4 INT4 enable
+---------------
+
+In the final revision each tile is decoded in one mode, given by the core's
+copy of ``int4_enable`` on the ``core_clk`` edge that samples the tile's
+first beat at the port. The first beat is the ``dma_sot`` beat, or the beat
+taken as the first header beat of a tile that starts without ``dma_sot``
+(section 9). The mode never changes within a tile, and a tile keeps its mode
+while its beats wait in the FIFO or its blocks in the pipeline. The mode
+that a tile takes with respect to a CTRL write is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - First beat of the tile
+     - Mode
+   * - Sampled before the ``cfg_clk`` edge R that samples the write
+     - Old value
+   * - Sampled after the requester has sampled the write's ``ctrl_ack``
+     - New value
+   * - Sampled between the two
+     - Either, the order is free
+
+A tile that must be decoded in the new mode is therefore sent only after the
+write has been acknowledged. The rule and its reasons are given in
+Kisangani-WDS Specification, section 15.3.
+
 9 Errors
 ========
 
@@ -544,13 +605,15 @@ table. The bit is the ERROR bit that the event sets.
      - Outcome
    * - 0
      - ``reserved_code``
-     - A block with code 4 to 7
+     - A block with code 5 to 7, or with code 4 in the base revision or in
+       a tile decoded with ``int4_enable`` at 0
      - That block and every later block of its tile are written as zeros.
        Earlier blocks are kept.
    * - 1
      - ``length_mismatch``
      - A stated length that differs from the size that the block's code
-       gives
+       gives. In the final revision this includes a code-4 block of a tile
+       decoded with ``int4_enable`` at 1 whose stated length is not 74.
      - As for bit 0
    * - 2
      - ``run_overflow``
@@ -583,10 +646,15 @@ table. The bit is the ERROR bit that the event sets.
 A beat must start a tile when it is the first beat after a core reset or the
 first after a ``dma_eot`` beat. A block's checks are made in the order code,
 length, run overflow, and only the first that fails sets its flag. The blocks
-after the first bad block of a tile are written as zeros without being checked
-and set no flag. Events of different kinds in one tile set their flags
-together, for example ``early_eot`` and ``reserved_code``, and the zeros then
-start at the earlier of the two places.
+after the first bad block of a tile are written as zeros. The first bad block
+always sets its flag. A later bad block of the same tile can set its own flag
+as well, because code and length are checked at issue and run overflow and
+the lengths of zero-run and bitmap blocks two edges later in the lane, so that
+a later block can be checked before the first one is known to be bad. The
+flags of a tile therefore hold the first bad block's flag and at most the
+flags of its later bad blocks. Events of different kinds in one tile set their
+flags together, for example ``early_eot`` and ``reserved_code``, and the
+zeros then start at the earlier of the two places.
 
 10 Reset behaviour at the ports
 ===============================
@@ -630,14 +698,19 @@ the streamer, and the sequencer must reset its own view of the halves with
 CTRL and ERROR keep their values, and errors of blocks lost in flight are not
 reported. After both domains are out of reset, CTRL is sent to the core once,
 and only then do the 128 credits start. The first tile is therefore decoded
-with the current CTRL value.
+with the current CTRL value, which in the final revision includes
+``int4_enable``.
 
-A ``cfg_rst_n`` pulse alone resets CTRL to 1 and ERROR to 0, and holds the
-control port without acknowledge until both domains are out of reset. The
-core's copy of the control value takes its reset value (``enable`` = 1) as
-soon as the crossing reset reaches the core, so a core that was stopped
-resumes decoding the beats in its FIFO. The core data path keeps running,
-and no beat, block or handshake is lost. Credits are withheld until the
+A ``cfg_rst_n`` pulse alone resets CTRL to 0x0000_0001 and ERROR to 0, and
+holds the control port without acknowledge until both domains are out of
+reset. The core's copy of the control value takes its reset value
+(``enable`` = 1, and ``int4_enable`` = 0 in the final revision) as soon as
+the crossing reset reaches the core, so a core that was stopped resumes
+decoding the beats in its FIFO. Tiles whose first beat was sampled earlier
+keep their mode, including those still in the FIFO, and tiles whose first
+beat is sampled from then on are decoded with the INT4 mode disabled until
+CTRL is written again. The core data path keeps running, and no beat, block
+or handshake is lost. Credits are withheld until the
 control value has been delivered again, and the credits that fell due in the
 meantime are returned after that. STATUS ``delivered`` reads 1 again once
 the value has been delivered.
@@ -695,6 +768,20 @@ the following table gives.
      - The bit is cleared and then set again when the snapshot arrives.
    * - A read of CTRL after its write has been acknowledged
      - The written value
+   * - A CTRL write that changes ``int4_enable`` while a tile is being sent
+       (final revision)
+     - The tile keeps the mode of its first beat (section 8.4). A tile whose
+       first beat is sampled between edge R and the acknowledge takes
+       either value.
+   * - A ``cfg_rst_n`` pulse alone while INT4 tiles are in the FIFO or in
+       flight (final revision)
+     - They keep their mode and are decoded as INT4. Tiles that start after
+       the reset reaches the core are decoded with the mode disabled.
+   * - A ``core_rst_n`` pulse alone with ``int4_enable`` set (final
+       revision)
+     - CTRL keeps the bit, and the first tile after the reset is decoded
+       with it, because no credit is returned before the control value has
+       reached the core.
    * - Credits at and after a core reset
      - None while the core is in reset and none until the control value has
        reached the core. Then 128, one a cycle.
@@ -717,23 +804,27 @@ the following table gives.
 
 The testbench measures the latency and throughput figures at the ports, as
 the following table gives. The planned values and their derivations are in
-Kisangani-WDS Specification, section 3. The measured values are those of the
-bench's ``latency`` and ``workload`` runs. The ingress figure covers a block
-whose issue is not held behind earlier blocks of its own tile, as that
-section defines it.
+Kisangani-WDS Specification, sections 3 and 15.4. The base revision's
+figures come from ``make bench`` and the final revision's from
+``make bench-int4``, in each case from the bench's ``latency`` and
+``workload`` runs at two lanes. The ingress figure covers a block whose
+issue is not held behind earlier blocks of its own tile, as that
+specification defines it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 48 10 10 10
+   :widths: 20 40 10 10 10 10
 
    * - Figure
      - Measured as
      - Planned
-     - Measured
+     - Base
+     - Final
      - Limit
    * - ``read_latency_cycles``
      - The edge on which ``rd_data`` can be sampled minus the edge that
        sampled the read, the largest seen in a run
+     - 3
      - 3
      - 3
      - 4
@@ -743,15 +834,37 @@ section defines it.
        minus the edge that sampled the tile's ``dma_eot`` beat, minus one
        (because ``seq_fill_valid`` rises one edge after the last bank
        write). The largest seen in a run.
-     - 11
+     - 10 (base), 11 (final)
      - 10
+     - 11
      - 14
+   * - ``ingress_queued_latency_cycles``
+     - As above, including the wait for issue behind earlier blocks of the
+       same tile, the largest seen in a run. The worst case is the last
+       block of a one-beat payload of 64 empty zero-run blocks, which waits
+       31 cycles.
+     - 41 (base), 42 (final)
+     - 41
+     - 42
+     - None
    * - ``half_fill_cycles``
      - In the sustained workload, with the FIFO kept non-empty and the
        sequencer releasing promptly, the largest interval between the rising
        edges of ``seq_fill_valid`` for successive halves in steady state.
        This bounds the cycles from the first to the last bank write of a
        half.
-     - 256
-     - 256
-     - 256
+     - 512
+     - 512
+     - 512
+     - 512
+   * - ``int4_half_fill_cycles``
+     - As above, for halves whose tiles hold INT4 blocks (final revision
+       only)
+     - 512
+     -
+     - 512
+     - 512
+
+The queued figure has no limit of its own, because the ingress bound is
+defined for a block that is not held. It is listed as an open finding in
+Kisangani-WDS Design Review.

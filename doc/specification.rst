@@ -98,7 +98,8 @@ register stages.
      - Header store, descriptor group registers
      - The output register loads the header store or the payload queue by
        beat type. The store holds descriptors and palette of two tiles, and
-       registers the current and the following descriptor group.
+       registers the current and the following descriptor group. In the
+       final revision it also keeps each tile slot's INT4 enable.
    * - Aligner
      - ``wds_aligner``
      - Window ring, offset loop
@@ -111,9 +112,10 @@ register stages.
      - Funnel shifter reading the window ring directly, coarse then fine
    * - Lane
      - ``wds_lane``, one a lane
-     - 2
+     - 2, and 3 in the final revision
      - Zero-run and bitmap expansion crossbars, palette lookup from the
-       lane's own palette copy
+       lane's own palette copy. In the final revision also the INT4
+       difference, shift and clamp (section 15.4).
    * - Write steering
      - ``wds_steer``
      - Column write register
@@ -127,7 +129,9 @@ register stages.
    * - Registers
      - ``wds_regs``, ``wds_cdc``
      - cfg_clk registers
-     - Control, status, error and tile count registers, crossings
+     - Control, status, error and tile count registers, crossings. The
+       control value is one bit in the base revision and two in the final
+       revision, which adds ``int4_enable``.
    * - Wrappers
      - ``wds_fifo_ram``, ``wds_bank_ram``, ``wds_clock_gate``, ``wds_sync``
      -
@@ -204,7 +208,8 @@ The codes are listed in the following table.
      - 64
    * - 4
      - INT4
-     - Reserved for the final revision (section 15)
+     - Reserved in the base revision. In the final revision an INT4 block
+       when the mode is enabled for its tile (section 15).
      -
    * - 5 to 7
      - Reserved
@@ -215,7 +220,9 @@ A block is well formed when its code is 0 to 3, its stated length equals the
 size that its code gives from its own fields, and no zero-run value falls
 beyond weight 15. A zero-run count above 10 or a bitmap with more than 14 set
 bits gives a size above 128 bits, which no descriptor can state. Such a block
-shows as a length mismatch.
+shows as a length mismatch. In the final revision a code-4 block in a tile
+with the INT4 mode enabled is also well formed when its stated length is 74
+(section 15.3).
 
 2.3 Sets and halves
 -------------------
@@ -236,8 +243,9 @@ Ingress latency is counted in ``core_clk`` edges, from the edge that
 registers at the port the beat holding a block's last bit, to the edge that
 writes that block into its bank, both edges counted. It is counted with the
 FIFO and payload queue empty and the tile's header already parsed, so that
-the beat bypasses both, and for a block whose issue is not held behind
-earlier blocks of its own tile. The edges are listed in the following table.
+the beat bypasses both, and for a block that arrives while no earlier block,
+of its own tile or of an earlier one, waits for issue. The edges are listed
+in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -282,22 +290,55 @@ earlier blocks of its own tile. The edges are listed in the following table.
      - Bank write
      - The block is written into its bank.
 
-The count as built is 10 edges against a bound of 14, and the bench measures
-10 (``test=latency``). The planned count was 11, with two edges for the
-window refill; the ring takes the beat on the edge after the output
-register. The INT4 stage of the final revision adds one edge, which makes 11.
+The count as built is 10 edges against a bound of 14, and the base
+revision's bench measures 10 (``test=latency`` of ``make bench``). The
+planned count was 11, with two edges for the window refill, but the ring
+takes the beat on the edge after the output register.
+
+In the final revision each lane has a third register stage, and the edges
+from E7 on are as the following table gives. The count is 11 edges, and the
+final revision's bench measures 11 (``test=latency`` of ``make bench-int4``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Edge
+     - Stage
+     - Action
+   * - E7
+     - Lane, second stage
+     - Expansion and palette lookup into the lane's expansion register. The
+       INT4 difference ``q - z``, saturated at 127, is a fourth input of its
+       multiplexer.
+   * - E8
+     - Lane, third stage
+     - INT4 shift and clamp into the lane output register. Other blocks
+       pass unchanged.
+   * - E9
+     - Column write register
+     - Column address, half and zero fill
+   * - E10
+     - Bank write
+     - The block is written into its bank.
+
 How the figure is measured at the ports is given in Kisangani-WDS Interface,
 section 12.
 
 The bound holds for the pipeline alone. A block can also wait for issue
-behind earlier blocks of its own tile, because blocks issue ``LANES`` a
-cycle. The last block of a beat that holds ``n`` block ends waits
-``ceil(n / LANES) - 1`` cycles. The worst case is a one-beat payload of 64
-empty zero-run blocks, whose last block takes 10 + 31 = 41 edges at two
-lanes (25 at four). The bench measures it in ``test=latency`` and prints it
-as ``ingress_queued_latency_cycles``, 41 at two lanes. Its
-``ingress_latency_cycles`` leaves that wait out, as the definition does
-(Kisangani-WDS Design Review, finding S3).
+behind earlier blocks, because blocks issue ``LANES`` a cycle. Within its own
+tile, the last block of a beat that holds ``n`` block ends waits
+``ceil(n / LANES) - 1`` cycles. The worst case of that kind is a one-beat
+payload of 64 empty zero-run blocks, whose last block takes 10 + 31 = 41
+edges at two lanes (25 at four). A block can wait behind an earlier tile as
+well, even with the FIFO empty, when that tile's blocks are still issuing: a
+second such one-beat tile sent right behind the first adds up to 32 cycles
+at two lanes, about 73 edges in all. The bench measures the own-tile case in
+``test=latency`` and prints it as ``ingress_queued_latency_cycles``, 41 at
+two lanes in the base revision (``make bench``) and 42 in the final revision
+(``make bench-int4``). The case behind an earlier tile is not measured. Its
+``ingress_latency_cycles`` leaves every such wait out, as the definition
+does (Kisangani-WDS Design Review, findings S3 and L2).
 
 3.2 Read pipeline
 -----------------
@@ -361,7 +402,8 @@ drain into the header store while the current tile's last payload beats are
 still in the window.
 
 A tile that follows another tile starts issue only once ``LEAD`` of its
-payload beats are buffered, or all of them when it has fewer. A tile whose
+payload beats are buffered, or all that it has received once its
+``dma_eot``, or a ``dma_sot`` that cuts it, has arrived. A tile whose
 dense blocks come first takes ``LANES / 2`` beats a cycle while one arrives,
 so over 13 beats it must start with ``13 - 26 / LANES`` beats buffered, one
 more for the window, and at least 2, because a dense block can span two
@@ -462,6 +504,9 @@ instantiated only through its wrapper.
 
 The tile markers travel with their beat in a flop array of 128 x 3 bits on the
 FIFO's own pointers, because the four slices hold exactly the 256 data bits.
+In the final revision the array is 128 x 4 bits. Its fourth bit carries the
+core's ``int4_enable``, which the port register samples with every beat, to
+the header parser.
 The platform's model of ``fakeregfile_128x64`` has ports that differ from its
 Liberty and LEF views. The block uses its own model with the views' pin names.
 Because the ``fakeram`` model drives unknown data after a cycle without
@@ -494,11 +539,11 @@ synthesis at two lanes.
      - Value
      - Derivation
    * - Standard-cell area
-     - 7,895.9 um2
-     - Scan netlist of run 13, 61,499 cells
+     - 8,147 um2
+     - Scan netlist of run 13, 61,499 cells, from the cells' footprints
    * - Free area
-     - 18,151.5 um2
-     - 7,895.9 / 0.435
+     - 18,728.7 um2
+     - 8,147 / 0.435
    * - Bank footprints
      - 11,235.8 um2
      - 8 x 16.72 x 84
@@ -506,7 +551,7 @@ synthesis at two lanes.
      - 1,123.6 um2
      - 4 x 8.36 x 33.6
    * - L core area, target
-     - 30,510.9 um2
+     - 31,088.1 um2
      - Free area plus macro footprints (12,359.4 um2)
    * - West arm height (notch height)
      - 90.18 um
@@ -515,43 +560,46 @@ synthesis at two lanes.
      - 95.04 um
      - 84 um bank plus 11.04 um for the read output registers, 352 rows
    * - Arm width, target
-     - 108.867 um
-     - 30,510.9 / (2 x 95.04 + 90.18), with the corner as wide as an arm
+     - 110.926 um
+     - 31,088.1 / (2 x 95.04 + 90.18), with the corner as wide as an arm
    * - Channel
-     - 18.792 um
-     - (108.867 - 2 x 2.16) / 2 - 2 x 16.72 = 18.83, rounded down to two
+     - 19.764 um
+     - (110.926 - 2 x 2.16) / 2 - 2 x 16.72 = 19.86, rounded down to two
        sites
    * - South arm width (notch width)
-     - 108.864 um
-     - Two columns of 2 x 16.72 + 18.792, a 2.16 um gap between their
+     - 110.808 um
+     - Two columns of 2 x 16.72 + 19.764, a 2.16 um gap between their
        backs and 2.16 um at the arm's end, rounded up to two sites
    * - Corner width
-     - 108.972 um
-     - (30,510.9 - 108.864 x 95.04) / (95.04 + 90.18) = 108.87, rounded up
+     - 111.024 um
+     - (31,088.1 - 110.808 x 95.04) / (95.04 + 90.18) = 110.99, rounded up
        to two sites
    * - Core bounding box
-     - 217.836 x 185.22 um
-     - 108.972 + 108.864 by 95.04 + 90.18
+     - 221.832 x 185.22 um
+     - 111.024 + 110.808 by 95.04 + 90.18
    * - Die margin
      - 2.16 um
      - Eight rows on every side
    * - Die bounding box
-     - 222.156 x 189.540 um
-     - Core plus margins, 42,108 um2
+     - 226.152 x 189.540 um
+     - Core plus margins, 42,864.9 um2
    * - Notch
-     - 108.864 x 90.180 um
-     - 9,817 um2, 23.3% of the die bounding box
+     - 110.808 x 90.180 um
+     - 9,992.7 um2, 23.3% of the die bounding box
    * - L core area
-     - 30,530.2 um2
+     - 31,095.0 um2
      - At the rounded widths
    * - Utilization
-     - 43.45%
-     - 7,895.9 / (30,530.2 - 12,359.4), run 13
+     - 43.48%
+     - 8,147 / (31,095.0 - 12,359.4), run 13
 
 The outline of the four-lane netlist (runs 05 to 12) was 284.256 x 189.540 um
-with a notch of 115.236 x 90.180 um. The outline above is fixed for both
-revisions at RTL freeze, and the sign-off configuration holds the die area
-to it. After the final drop the same outline is planned to hold about 47%.
+with a notch of 115.236 x 90.180 um. The RTL of the base revision is frozen
+at commit 2a8291f, the first at two lanes, because the sizing rule of
+section 13 set the lane count again after the four-lane freeze at e881f99.
+The outline above is fixed for both revisions from that freeze on, and the
+sign-off configuration holds the die area to its bounding box with a goal
+on ``die_area_um2`` of at most 42,866 um2. After the final drop the same outline is planned to hold about 47%.
 
 The polygonal die carried through rows, tap cells, the supply grid and
 placement. Pins on the notch edges are drawn on their edges by the database
@@ -597,15 +645,16 @@ each run are given in the run records.
 6.3 Macro placement
 -------------------
 
-All macro pins are on one short edge. The two banks of a column stand upright
+All macro pins are on one edge, the 84 um edge of a bank and the 33.6 um
+edge of a FIFO slice. The two banks of a column stand upright
 and face each other across a channel, the west bank mirrored (MY) and the east
 bank unmirrored (R0). The pin edges of a column's two banks are 18.792 um
 apart, which is the channel, and the backs of the two columns in an arm are 2.16 um
-apart. A strip of 3 um at each pin edge is a soft placement blockage, which
-placement leaves free, so that about five hold buffers fit beside each macro
-input in later repair. The lane cells that do not fit in a
-channel spread into the rows below its banks. Columns 0 and 1 sit at the top
-of the west arm. Columns 2 and 3 sit at the top of the south arm against the
+apart. A strip of 2 um at each pin edge is a soft placement blockage, which
+placement leaves free, so that hold buffers fit beside each macro input in
+later repair. Columns 0 and 1 sit at the top of the west arm, flush with its
+west edge, so that the 2.3 um left over lies against the notch and no bank
+obstructs the notch's pins. Columns 2 and 3 sit at the top of the south arm against the
 notch, which leaves 11 um below them for the read output registers. The four
 FIFO slices form a 2 x 2 block 10 um in from the west edge, mirrored so that
 their pins face east. Read data from the west arm crosses the corner to the
@@ -710,15 +759,15 @@ driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
    * - Interface
      - Clock
      - Outside delay
-     - Inside, planned
+     - Inside, available
    * - DMA ingress
      - ``core_clk``
      - 470 ps
-     - About 400 ps from pin to port register
+     - About 350 ps from pin to port register
    * - Array read port
      - ``core_clk``
      - 375 ps
-     - About 500 ps from output register to ``rd_data``
+     - About 480 ps from the output register's clock to ``rd_data``
    * - Sequencer handshakes
      - ``core_clk``
      - 375 ps
@@ -726,7 +775,7 @@ driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
    * - Control port
      - ``cfg_clk``
      - 2.2 ns
-     - About 2.7 ns, with ``ctrl_req`` reaching the acknowledge register
+     - About 2.6 ns, with ``ctrl_req`` reaching the acknowledge register
    * - Scan ports in func mode
      - Their chain's clock
      - 30% of the period
@@ -736,6 +785,10 @@ driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
      - 30% of the period
      - 3 ns
 
+The inside figure is what the period leaves after the outside delay, the
+30 ps of setup uncertainty, the register's setup time (about 40 ps at SS),
+the 5% derate of the inside path and the 46.9 ps by which a port register's
+clock may differ from the mean arrival. The paths as built are much shorter.
 The minimum delay is zero on every port. Reset pins are asynchronous and are
 bounded instead by a maximum delay of one ``core_clk`` period to their
 synchronizers (section 9).
@@ -765,14 +818,16 @@ SS with derates and uncertainty.
    * - Group pointer to descriptor registers
      - The 32:1 multiplexer of the header store, addressed from registered
        pointers only
-   * - Extractor output to the column channels (up to 120 um)
-     - A stage of its own, the first lane stage
+   * - Lane output register to the column write registers of two columns,
+       one in each arm (a tree of about 200 um, up to 110 um to one end)
+     - About 200 ps of wire and buffers, the only logic a multiplexer at
+       three lanes
    * - Bank read, west arm to output register (about 180 um)
      - 240 ps clock to output, 150 ps wire, 30 ps multiplexer
    * - DMA pin to port register
-     - 470 ps outside, about 400 ps inside
+     - 470 ps outside, about 350 ps inside
    * - Output register to ``rd_data`` pin
-     - 375 ps outside, about 500 ps inside
+     - 375 ps outside, about 480 ps inside
 
 Long paths are fixed in the RTL while the trial netlist is placed, until the
 placed slack at SS is within 5% of the period (-46.9 ps). Run 02 missed it by
@@ -841,8 +896,13 @@ control value returns to its reset value (1) at once, and the data path keeps
 running without losing a beat, block or handshake. Credits are withheld until
 the reset control value has been delivered again, and are returned after
 that.
-What each port does during and after a reset is given in Kisangani-WDS
-Interface, section 10.
+
+In the final revision the control value has two bits, and its reset value
+leaves ``int4_enable`` at 0. A core reset alone keeps CTRL bit 1, and the
+first tile after it is decoded in the mode that CTRL holds. A cfg reset alone
+disables the mode for tiles that start after the reset reaches the core,
+while tiles already sampled keep theirs (section 15.3). What each port does
+during and after a reset is given in Kisangani-WDS Interface, section 10.
 
 8.3 Minimum reset length
 ------------------------
@@ -901,7 +961,7 @@ following table.
    * - Control value
      - cfg to core
      - Request toggle with held data, acknowledge toggle back
-     - CTRL[0] in the base revision
+     - CTRL[0] in the base revision, CTRL[1:0] in the final revision
    * - Status snapshot
      - core to cfg
      - Request toggle with held data, acknowledge toggle back, repeated
@@ -1074,9 +1134,11 @@ stays near the inner corner. The budgets are given in the following table.
      - Every corner
 
 Clock gates are ``wds_clock_gate`` instances (``ICGx1_ASAP7_75t_R``) in the
-RTL, on the lane stages, the window and extractor registers, the column
-write registers and the read output registers. Their test enable is
-``test_mode``.
+RTL, on the payload queue and header store entries, the window, the palette
+registers, the extractor and lane stages, the column write registers and the
+read output registers. Their test enable is ``test_mode``. In the final
+revision each lane has one more gate, on its expansion register, and the
+lane output register's gate is enabled from the expansion stage.
 
 12 Scan and test
 ================
@@ -1136,8 +1198,9 @@ The size is given in the following table, measured on the netlist of run
      - 8,907
      - Run 13
    * - Standard-cell area, scan netlist
-     - 7,895.9 um2
-     - Run 13
+     - 8,147 um2
+     - Run 13, from the cells' footprints (7,896 um2 by the Liberty areas
+       of the synthesis report)
    * - Macro area
      - 12,359.4 um2
      - 8 banks and 4 FIFO slices
@@ -1251,16 +1314,20 @@ at ``e`` = 0. The lower rail, -128, needs ``e`` of at least 1, because
 
 ``int4_enable`` is CTRL bit 1, read-write, reset to 0 by ``cfg_rst_n``. It
 reaches the core with the rest of the control value (Kisangani-WDS
-Interface, section 8). The core's copy is sampled on the ``core_clk`` edge
-that registers a tile's ``dma_sot`` beat at the port, and the sampled value
-travels with the tile, so that every block of the tile is decoded in the mode
-that was current when its first beat arrived.
+Interface, section 8). The port register samples the core's copy with every
+beat, and the sample travels as a fourth marker bit through the marker store
+to the header parser. The parser keeps the sample of the beat that starts a
+tile for that tile's slot, and the aligner passes it to the lanes with each
+block. Every block of a tile is therefore decoded in the mode that was
+current when the tile's first beat was registered. The first beat is the
+``dma_sot`` beat, or the beat taken as the first header beat of a tile that
+starts without ``dma_sot``.
 
-* A tile whose ``dma_sot`` beat is registered after the requester has sampled
+* A tile whose first beat is registered after the requester has sampled
   ``ctrl_ack`` of a CTRL write is decoded with the new value. A tile whose
-  ``dma_sot`` beat was registered before the edge that sampled the write
-  request is decoded with the old value. A tile in between may be decoded
-  with either.
+  first beat was registered before the edge that sampled the write request
+  is decoded with the old value. A tile in between may be decoded with
+  either.
 * With the mode disabled for a tile, code 4 is reserved, as in the base
   revision. The block sets the reserved-code error flag, and it and every
   later block of its tile are written as zeros.
@@ -1269,10 +1336,12 @@ that was current when its first beat arrived.
   Codes 5 to 7 stay reserved.
 * After a ``core_rst_n`` pulse alone, the first tile is decoded with the
   current CTRL value, because no credit is returned before that value has
-  reached the core (finding S2).
-* After a ``cfg_rst_n`` pulse alone, the core's copy returns to the reset
-  value 0x0000_0001 at once. Tiles whose ``dma_sot`` beat is registered from
-  then on are decoded with the mode disabled until CTRL is written again.
+  reached the core (Kisangani-WDS Design Review, finding S2).
+* After a ``cfg_rst_n`` pulse alone, the core's copy returns to its reset
+  value (``enable`` 1, ``int4_enable`` 0) as soon as the crossing reset
+  reaches the core. Tiles whose first beat is registered from then on are
+  decoded with the mode disabled until CTRL is written again. Tiles whose
+  first beat was registered earlier keep their mode.
 
 The ID register reads 0x5744_5301 in the final revision.
 
@@ -1280,12 +1349,20 @@ The ID register reads 0x5744_5301 in the final revision.
 -----------------------------
 
 Each lane gains a third register stage after its second stage, which every
-block passes, so that the lanes stay in step. The stage takes the INT4
-arithmetic of code-4 blocks, and other blocks pass through it unchanged.
-The ingress latency is therefore 11 edges in the final revision, against the
-bound of 14. The read latency stays 3 cycles. An INT4 block issues like any
-other block, so the half fill stays ``16 x ceil(64 / LANES)``, 512 cycles at
-two lanes, with INT4 tiles in the workload.
+block passes, so that the lanes stay in step. The second stage forms the
+difference ``q - z`` of each weight as a fourth input of its expansion
+multiplexer. The difference is saturated at 127 so that 8 bits carry it,
+because any larger difference saturates after the shift as well. The third
+stage shifts the difference of a code-4 block by its exponent and clamps it
+to INT8, and other blocks pass through it unchanged. The ingress latency is
+therefore 11 edges in the final revision against the bound of 14, with the
+edges listed in section 3.1. The read latency stays 3 cycles. An INT4 block
+issues like any other block, so the half fill stays ``16 x ceil(64 / LANES)``,
+512 cycles at two lanes, with INT4 tiles in the workload.
+
+The final revision's bench (``make bench-int4``) measures a half fill of 512
+cycles, also over the halves of INT4 tiles alone. Its figures are listed with
+the base revision's in Kisangani-WDS Interface, section 12.
 
 15.5 Implementation
 -------------------

@@ -76,16 +76,31 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ------------------------------------------------------------------------------
 
-# Just under the 50% that any region may hold: the corner's logic alone would
-# fill it beyond that, and the placer spreads the excess into the west arm.
-export PLACE_DENSITY         = 0.48
-export POST_GLOBAL_PLACE_TCL = $(WDS_FLOW)/scan_stitch.tcl
+# Repair keeps slew and load a fifth inside the Liberty limits: extracted slew
+# came out up to 21% above the placement estimate in run 11 (0.386 ns against
+# a limit of 0.32 ns, where repair had seen none over).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# Global placement counts the pin-edge strips and the halo rows around the
+# macros as blocked, so it raises any target below about 0.55 to a uniform
+# density of its own (GPL-0302, run 13). The corner then holds 49.8% of its
+# free area by the floorplan check's count, under the 50% that any region may
+# hold.
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(WDS_FLOW)/hooks/post_global_place.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# Levels are balanced across the clock gates, whose gated branches otherwise
+# reach their registers earlier than the free ones: the offset loop's worst
+# path in run 11 had 43 ps of skew between the free branch that launches it
+# and the gated one that captures it. The flags repeat the stock ones, which
+# CTS_ARGS replaces.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list $(CTS_BUF_LIST)
 export PRE_CTS_TCL            = $(WDS_FLOW)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WDS_FLOW)/hooks/post_cts.tcl

@@ -36,32 +36,39 @@ MACRO_AREA  = 8 * BANK_SIZE[0] * BANK_SIZE[1] + 4 * FIFO_SIZE[0] * FIFO_SIZE[1]
 WEST_ARM_HEIGHT  = 334 * ROW_HEIGHT     # 90.18, the notch height
 SOUTH_ARM_HEIGHT = 352 * ROW_HEIGHT     # 95.04
 
-# A channel between the pin edges of a column's two banks holds the lane's
-# expansion stages, the column logic and the hold buffers of both banks.
-CHANNEL   = 22.0
+# A channel between the pin edges of a column's two banks holds the column
+# write registers and the hold buffers of both banks.
 BACK_GAP  = 2.16             # between the backs of two columns
 ARM_END   = 2.16             # between the last column and the arm's open end
 
-# The south arm is as wide as its two columns; the corner, and with it the
-# west arm, takes the rest of the area that the utilization target gives,
-# from the standard-cell area of the scan netlist as synthesized (96,867
-# cells, 12,792 of them scan flops, run 05).
-SCAN_CELL_AREA = 12650.2
+# The standard-cell area of the scan netlist as synthesized at two lanes
+# (61,499 cells, 8,907 scan flops, run 13), as the floorplan check measures
+# it from the cells' footprints, sets the outline at the utilization target. The corner then needs no more width than an arm, so the
+# corner is made as wide as an arm, core = A * (2 * SOUTH + WEST) for an arm
+# width A, and the channel takes what A leaves beside the banks.
+SCAN_CELL_AREA = 8147.0
 
 
-def column_span():
-    return 2 * BANK_SIZE[0] + snap(CHANNEL, SITE_WIDTH)
+def channel_width(cell_area):
+    core = cell_area / UTILIZATION + MACRO_AREA
+    arm = core / (2 * SOUTH_ARM_HEIGHT + WEST_ARM_HEIGHT)
+    channel = (arm - BACK_GAP - ARM_END) / 2 - 2 * BANK_SIZE[0]
+    return math.floor(channel / (2 * SITE_WIDTH)) * 2 * SITE_WIDTH
 
 
-def arm_width():
-    width = 2 * column_span() + BACK_GAP + ARM_END
+def column_span(channel):
+    return 2 * BANK_SIZE[0] + snap(channel, SITE_WIDTH)
+
+
+def arm_width(channel):
+    width = 2 * column_span(channel) + BACK_GAP + ARM_END
     return math.ceil(width / (2 * SITE_WIDTH)) * 2 * SITE_WIDTH
 
 
-def corner_width(cell_area):
+def corner_width(cell_area, channel):
     core = cell_area / UTILIZATION + MACRO_AREA
-    width = (core - arm_width() * SOUTH_ARM_HEIGHT) / (SOUTH_ARM_HEIGHT + WEST_ARM_HEIGHT)
-    width = max(width, arm_width())
+    width = (core - arm_width(channel) * SOUTH_ARM_HEIGHT) / (SOUTH_ARM_HEIGHT + WEST_ARM_HEIGHT)
+    width = max(width, arm_width(channel))
     return math.ceil(width / (2 * SITE_WIDTH)) * 2 * SITE_WIDTH
 
 
@@ -70,8 +77,9 @@ NOTCH_CORNER = 20.0          # half size of the square around the inner corner
 
 class Outline:
     def __init__(self, cell_area=SCAN_CELL_AREA):
-        self.corner_width = corner_width(cell_area)
-        self.notch_width = arm_width()
+        self.channel = channel_width(cell_area)
+        self.corner_width = corner_width(cell_area, self.channel)
+        self.notch_width = arm_width(self.channel)
         self.core_x0 = MARGIN
         self.core_y0 = MARGIN
         self.core_x1 = MARGIN + self.corner_width + self.notch_width
@@ -124,9 +132,11 @@ def snap(value, pitch, offset=0.0):
 # ------------------------------------------------------------------------------
 
 # A soft blockage along each macro's pin edge keeps placement out and leaves
-# room for repair buffers, about five hold buffers on each input. The rows
-# themselves stop MACRO_ROWS_HALO short of every macro (config.mk).
-PIN_HALO    = 3.0
+# room for repair buffers, hold buffers above all. At 3 um the strips left
+# global placement too little room and the corner went to 51.6% of its free
+# area; 2 um brought it to 49.8% (run 13). The rows themselves stop
+# MACRO_ROWS_HALO short of every macro (config.mk).
+PIN_HALO    = 2.0
 FIFO_SET_IN = 10.0           # DMA port registers between the west edge and the FIFO
 FIFO_GAP    = 4.0
 
@@ -134,7 +144,7 @@ FIFO_GAP    = 4.0
 def bank_layout(outline):
     """Lower-left corner, orientation and span of each column's two banks."""
     width, height = BANK_SIZE
-    span = column_span()
+    span = column_span(outline.channel)
     channel = span - 2 * width
     places = []
     for column in range(4):
@@ -202,7 +212,7 @@ def pin_plan(outline, places):
     gap_hi = places[2]["span"][0]
     middle = (gap_lo + gap_hi) / 2
     read_controls = ["rd_en"] + bus("rd_addr", 9)
-    for name, x in spread(read_controls, middle - 3.0, middle + 3.0, M5_PITCH, 0.012):
+    for name, x in spread(read_controls, middle - 2.0, middle + 2.0, M5_PITCH, 0.012):
         pins.append((name, "M5", x, 0.0, "south"))
 
     # Notch edges: clocks and resets at the inner corner, control port and
@@ -461,7 +471,7 @@ def main():
     if args.derive:
         area = args.derive
         outline = Outline(area)
-        print(f"scan cell area {area:.1f} um2, corner width {outline.corner_width:.3f} um, "
+        print(f"scan cell area {area:.1f} um2, channel {outline.channel:.3f} um, corner width {outline.corner_width:.3f} um, "
               f"die {outline.die_x1:.3f} x {outline.die_y1:.3f} um, "
               f"notch {outline.die_x1 - outline.die_notch_x:.3f} x {outline.die_y1 - outline.die_notch_y:.3f} um")
         return 0

@@ -35,7 +35,7 @@ ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ORFS      = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_LATE = $(ORFS_BASE) DONT_USE_CELLS="$(strip $(FLOW_DONT_USE_LATE))"
 
-.PHONY: flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-eco flow-final \
+.PHONY: int4-src flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-eco flow-final \
 	flow-check flow-timing flow-image flow-picture flow-handoff flow-clean
 
 # ------------------------------------------------------------------------------
@@ -44,8 +44,19 @@ ORFS_LATE = $(ORFS_BASE) DONT_USE_CELLS="$(strip $(FLOW_DONT_USE_LATE))"
 
 FLOW_FLOORPLAN = $(FLOW_BUILD)/floorplan/footprint.tcl
 
+# The final revision takes outline, pins and macros from the base revision's
+# routed database.
+FLOW_REVISION ?= base
+FLOW_BASE_ODB  = $(CURDIR)/build/flow/results/asap7/wds/base/6_final.odb
+
+ifeq ($(FLOW_REVISION),base)
 $(FLOW_FLOORPLAN): flow/floorplan.py
 	python3 flow/floorplan.py --out $(FLOW_BUILD)/floorplan
+else
+$(FLOW_FLOORPLAN): flow/frozen_floorplan.py flow/floorplan.py $(FLOW_BASE_ODB)
+	openroad -no_splash -no_init -exit -python flow/frozen_floorplan.py --odb $(FLOW_BASE_ODB) \
+		--out $(FLOW_BUILD)/floorplan
+endif
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -73,11 +84,11 @@ flow-floorplan: $(FLOW_FLOORPLAN) flow-synth
 	$(ORFS) floorplan
 
 flow-global-place: flow-floorplan
-	$(call flow_stale,3_3_place_gp.odb,flow/scan_stitch.tcl)
+	$(call flow_stale,3_3_place_gp.odb,flow/scan_stitch.tcl flow/hooks/post_global_place.tcl)
 	$(ORFS) $(FLOW_ODB)/3_3_place_gp.odb
 
 flow-place: flow-floorplan
-	$(call flow_stale,3_3_place_gp.odb,flow/scan_stitch.tcl)
+	$(call flow_stale,3_3_place_gp.odb,flow/scan_stitch.tcl flow/hooks/post_global_place.tcl)
 	$(ORFS) place
 	python3 scripts/stamps.py record --exclude $(FLOW_CTS_HOOKS) $(FLOW_ROUTE_HOOKS) $(FLOW_FINAL_HOOKS)
 
@@ -162,3 +173,26 @@ flow-handoff: flow-final
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \
 		$(FLOW_BUILD)/floorplan
+
+# ------------------------------------------------------------------------------
+# Final revision
+# ------------------------------------------------------------------------------
+
+# The INT4 drop is a patch set on a copy of the frozen base's RTL, model and
+# bench. Its flow runs the same stages in a build folder of its own.
+INT4_SRC     = build/int4/src
+INT4_BUILD   = $(CURDIR)/build/int4/flow
+INT4_PATCHES = eco/int4/rtl.patch eco/int4/model.patch eco/int4/bench.patch
+
+$(INT4_SRC)/applied: $(INT4_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv model/*.py)
+	rm -rf $(INT4_SRC) && mkdir -p $(INT4_SRC)
+	tar cf - rtl tb model | tar xf - -C $(INT4_SRC)
+	for patch in $(INT4_PATCHES); do patch -p1 -s -d $(INT4_SRC) < $$patch || exit 1; done
+	cd $(INT4_SRC) && python3 model/wds_vectors.py --out tests/cases
+	touch $@
+
+int4-src: $(INT4_SRC)/applied
+
+int4-flow-%: int4-src
+	$(MAKE) --no-print-directory FLOW_BUILD=$(INT4_BUILD) FLOW_RTL=$(CURDIR)/$(INT4_SRC)/rtl FLOW_REVISION=int4 \
+		CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks flow-$*

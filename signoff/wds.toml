@@ -82,3 +82,13 @@ reason = "request and acknowledge toggles of the control and status handshakes"
 scheme = "qualified"
 from   = ["*control_held", "*status_held"]
 reason = "words held from their request toggle until the acknowledge returns"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# The die's bounding box as fixed at RTL freeze, 226.152 x 189.540 um, held
+# by both revisions.
+[[goal]]
+figure = "die_area_um2"
+max    = 42866

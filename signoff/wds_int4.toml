@@ -97,4 +97,4 @@ reason = "words held from their request toggle until the acknowledge returns"
 # The base revision's die bounding box, held by both revisions.
 [[goal]]
 figure = "die_area_um2"
-max    = 42107.5
+max    = 42866

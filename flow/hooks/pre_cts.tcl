@@ -24,3 +24,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {!$found} { error "pre_cts: macro [$inst getName] has no clock pin" }
 }
 puts "pre_cts: [llength $::wds_macro_clocks] macro clock pins taken off the tree"
+
+# Each clock gate moves to the centre of the registers that it clocks, so that
+# its gated branch starts where its loads are and the tree builder can balance
+# it against the free branches. Placement left some gates beside their enable
+# logic, tens of um from their registers.
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { error "pre_cts: clock gate [$inst getName] drives nothing" }
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  if {!$count} { error "pre_cts: clock gate [$inst getName] has no loads" }
+  $inst setLocation [expr {round($sx / $count)}] [expr {round($sy / $count)}]
+  incr moved
+}
+detailed_placement
+puts "pre_cts: $moved clock gates moved to their registers"
