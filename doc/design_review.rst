@@ -16,7 +16,8 @@ only faults that they could show with a failing case. Each fault was fixed
 in the specification before design work began. A second set of cases, S1
 and S2, was checked later against the pipeline and reset design, and fixed
 in the same way. S3 was found by reasoning on the design as built and is
-open.
+open. E1 was found by a probe of the bench. The two-lane plan was reviewed
+again (section 2.2).
 
 A blocker stops a target from being met at all. A major fault breaks a
 target or a function in a case that will occur. A minor fault costs margin
@@ -24,6 +25,9 @@ or effort. Bench runs are named by their ``test`` argument.
 
 2 Findings
 ==========
+
+2.1 Plan review
+---------------
 
 The findings, their fixes and the runs that cover them are listed in the
 following table.
@@ -158,15 +162,103 @@ following table.
        core.
      - ``test=core_reset``
    * - S3
-     - A tile whose early beats hold many short blocks issues them at four a
-       cycle, and its later blocks wait behind them. The last block of a
-       13-beat tile of that kind takes about 18 edges from its beat to its
-       bank write, beyond the ingress bound of 14.
+     - Blocks issue ``LANES`` a cycle, so a block queued behind earlier
+       blocks of its own tile waits for them. At four lanes the last block
+       of a 13-beat tile of many short blocks took about 18 edges from its
+       beat to its bank write. At two lanes the worst case, a one-beat
+       payload of 64 empty zero-run blocks, takes 41 edges (42 in the final
+       revision), beyond the ingress bound of 14.
      - Minor
      - Open, listed. The bound is defined for a block whose issue is not
-       held behind earlier blocks of its own tile, and the specification
-       states the limit of that definition.
-     - None. ``test=latency`` measures only blocks that are not held.
+       held behind earlier blocks, and the specification states the limit
+       of that definition and the queued wait.
+     - ``test=latency``, ``ingress_queued_latency_cycles`` (41, base
+       revision's bench; 42, final revision's bench)
+   * - E1
+     - A tile with two bad blocks of different kinds, for example a reserved
+       code and then a dense block of the wrong length in the same issue
+       cycle, sets both flags, where the interface said that blocks after
+       the first bad block set no flag. The zero fill was right.
+     - Minor
+     - The interface states the outcome as built: the first bad block always
+       sets its flag, and later bad blocks of the tile can set theirs.
+     - None in the bench, whose malformed tiles hold one bad block each. Seen
+       by a probe of the final revision's bench.
+
+2.2 Two-lane review
+-------------------
+
+The lane count was set to two after the first synthesis (section 13 of the
+specification). The changed plan was reviewed again, by a reader who had no
+part in it and had only the requirements, the specification and the
+interface. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The corner holds the FIFO, aligner and both lanes with their
+       extractors, and is only as wide as an arm. Counting every lane cell
+       in it gives about 75% of its free area against the 50% limit of each
+       region.
+     - Blocker, as reported
+     - Placement spreads the lanes' later stages into the arms, and the
+       corner measured 51.6% of its free area. Narrower pin-edge strips (2
+       um) let global placement spread further, and the corner now holds
+       49.8%, the arms 38%.
+     - Floorplan check ``region_density``, run 13
+   * - L2
+     - The ingress definition admitted a block waiting behind an earlier
+       tile's blocks with the FIFO empty: a one-beat tile of 64 empty
+       blocks followed by a second tile gives the second tile's first block
+       33 edges.
+     - Major
+     - The bound is defined for a block that arrives while no earlier block
+       of any tile waits for issue. The specification states both queued
+       waits.
+     - Own-tile wait in ``test=latency``. The wait behind an earlier tile is
+       not measured.
+   * - L3
+     - The interface still gave the four-lane half fill of 256 cycles.
+     - Major
+     - Set to 512, with the queued ingress figure added.
+     - ``test=workload``, ``half_fill_cycles`` 512
+   * - L4
+     - The planned inside allowances of the port budgets (400 ps for the DMA
+       input, 500 ps for ``rd_data``) left no room for setup, derate and the
+       port register's clock offset.
+     - Minor
+     - Restated as what the period leaves (about 350 and 480 ps).
+     - Sign-off ``clocks`` and ``slack`` in each run
+   * - L5
+     - The path from each lane's output register to the column registers of
+       two columns, one in each arm, was not budgeted.
+     - Minor
+     - Budgeted at about 200 ps of wire and buffers.
+     - Sign-off ``slack``
+   * - L6
+     - The plan said that macro pins are on a short edge, where they are on
+       the 84 um edge, and did not say which side of the west arm the spare
+       width lies on. Columns flush east would put a bank's obstruction
+       against the notch's M4 pins.
+     - Minor
+     - The specification states the pin edge, and the west-arm columns sit
+       flush with the west edge.
+     - Floorplan check ``pin_sides``, sign-off ``routing``
+   * - L7
+     - A following tile cut by ``dma_eot`` on its first payload beat would,
+       as the lead rule was written, wait for beats that never come.
+     - Minor
+     - The rule now starts such a tile once its end has arrived, as the
+       aligner already did.
+     - ``test=errors`` holds tiles cut by ``dma_eot``. A cut on the first
+       payload beat of a following tile is not singled out.
 
 3 Cases found sound
 ===================
