@@ -90,9 +90,10 @@ section 2.
      - M4
      - 261
    * - South
-     - ``rd_data`` below its bank column, ``rd_data[255:0]`` under the
-       corner and ``rd_data[511:256]`` under the south arm. ``rd_en`` and
-       ``rd_addr`` between them.
+     - ``rd_data`` below its bank column in bit order: ``rd_data[127:0]``
+       and ``rd_data[383:256]`` under the corner, ``rd_data[255:128]`` and
+       ``rd_data[511:384]`` under the south arm. ``rd_en`` and ``rd_addr``
+       between them.
      - M5
      - 522
    * - Notch west edge

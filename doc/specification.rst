@@ -32,7 +32,8 @@ the array's sequencer.
 
 Block ``b`` of a tile always goes to lane ``b mod LANES`` and is written
 to bank column ``b mod 4``. The block is built at two lanes, so lane 0 feeds
-columns 0 and 2 and lane 1 feeds columns 1 and 3. Write steering picks each
+columns 0 and 2 and lane 1 feeds columns 1 and 3. The floorplan puts each
+lane's two columns in one arm (section 6.3). Write steering picks each
 column's block from the lanes that can hold it, which at two lanes is a
 single lane, so it needs no data multiplexer. At three lanes every lane can
 reach every column, and at four lane ``c`` feeds column ``c``.
@@ -623,16 +624,16 @@ following table.
      - Contents
    * - Corner (southwest)
      - DMA port registers at the west edge, the FIFO slices, marker store,
-       header store, payload queue, window, aligner, both lanes with their
-       extractors, registers and control. Lane 0 feeds columns 0 and 2 and
-       lane 1 columns 1 and 3, so each lane lies between its column in the
-       west arm and its column in the south arm.
+       header store, payload queue, window, aligner and both extractors,
+       which read the whole window, registers and control, and the output
+       registers of the west arm's read data along the south edge
    * - West arm (north of the corner)
-     - Bank columns 0 and 1, each with its column write registers and the
-       hold buffers of both banks in its channel
+     - Bank columns 0 and 2, fed by lane 0, whose expansion stages sit at
+       the foot of the arm and in its channels, with the column write
+       registers and the hold buffers of both banks in each channel
    * - South arm (east of the corner)
-     - Bank columns 2 and 3 likewise, and the output registers of
-       ``rd_data[511:256]`` along the south edge
+     - Bank columns 1 and 3 and lane 1 likewise, and the output registers of
+       their read data along the south edge
    * - Notch corner
      - Clock and reset pins, cfg_clk registers and crossings, in a 40 um
        square around the inner corner of the L, counted in the corner and
@@ -652,10 +653,17 @@ bank unmirrored (R0). The pin edges of a column's two banks are 18.792 um
 apart, which is the channel, and the backs of the two columns in an arm are 2.16 um
 apart. A strip of 2 um at each pin edge is a soft placement blockage, which
 placement leaves free, so that hold buffers fit beside each macro input in
-later repair. Columns 0 and 1 sit at the top of the west arm, flush with its
+later repair. Each lane's two columns share an arm, so that the lane's
+expansion stages, which feed both, can sit in that arm and only the
+extractor's output leaves the corner. With both lanes' columns in both arms,
+both extractors and their expansion stages had to share the corner, and
+placement moved half of a lane past a bank into an arm, where the window's
+1,280 bits that each extractor reads overflowed the global route across the
+bank (run 13). Columns 0 and 2 sit at the top of the west arm, flush with its
 west edge, so that the 2.3 um left over lies against the notch and no bank
-obstructs the notch's pins. Columns 2 and 3 sit at the top of the south arm against the
-notch, which leaves 11 um below them for the read output registers. The four
+obstructs the notch's pins. Columns 1 and 3 sit at the top of the south arm
+against the notch, which leaves 11 um below them for the read output
+registers. The four
 FIFO slices form a 2 x 2 block 10 um in from the west edge, mirrored so that
 their pins face east. Read data from the west arm crosses the corner to the
 south edge on M5 and M7, which the macros do not block.
@@ -681,8 +689,9 @@ Each port and its edge are listed in Kisangani-WDS Interface, section 2.
      - 261
      - 0.36 um
    * - South
-     - ``rd_data`` below its column, ``rd_en`` and ``rd_addr`` between the
-       arms
+     - ``rd_data`` below its column in bit order, so that from west to
+       east come bits 127:0, 383:256, 255:128 and 511:384, and ``rd_en``
+       and ``rd_addr`` between the arms
      - M5
      - 522
      - 0.37 um

@@ -82,12 +82,15 @@ export MAX_ROUTING_LAYER = M7
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 
-# Global placement counts the pin-edge strips and the halo rows around the
-# macros as blocked, so it raises any target below about 0.55 to a uniform
-# density of its own (GPL-0302, run 13). The corner then holds 49.8% of its
-# free area by the floorplan check's count, under the 50% that any region may
-# hold.
-export PLACE_DENSITY         = 0.55
+# Each extractor reads the whole window ring, so both extractors must stay
+# beside it in the corner. At a target of 0.55 placement spread the corner's
+# excess into the south arm's first channel, lane 1's extractor with it, and
+# the ring's wires overflowed the global route over the bank between (run
+# 13). At 0.65 the extractors stay in the corner, which then holds 57% of its
+# free area, and the global route has no overflow. Placement raises any
+# target below about 0.55 itself, because it counts the pin-edge strips and
+# the macros' halo rows as blocked.
+export PLACE_DENSITY         = 0.65
 export POST_GLOBAL_PLACE_TCL = $(WDS_FLOW)/hooks/post_global_place.tcl
 
 # ------------------------------------------------------------------------------

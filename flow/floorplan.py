@@ -141,27 +141,43 @@ FIFO_SET_IN = 10.0           # DMA port registers between the west edge and the 
 FIFO_GAP    = 4.0
 
 
+# Block b goes to lane b mod 2 and to column b mod 4, so lane 0 feeds
+# columns 0 and 2 and lane 1 columns 1 and 3. Each lane's two columns share
+# an arm, so that a lane's expansion stages sit at the foot of its arm and
+# only the extractor outputs leave the corner. Slot 0 of the west arm is at
+# its west edge, slot 0 of the south arm next to the corner.
+ARM_SLOTS = {0: ("west", 0), 2: ("west", 1), 1: ("south", 0), 3: ("south", 1)}
+
+
 def bank_layout(outline):
-    """Lower-left corner, orientation and span of each column's two banks."""
+    """Lower-left corner, orientation and span of each column's two banks, in column order."""
     width, height = BANK_SIZE
     span = column_span(outline.channel)
     channel = span - 2 * width
     places = []
     for column in range(4):
-        if column < 2:
-            x = outline.core_x0 + column * (span + BACK_GAP)
+        arm, slot = ARM_SLOTS[column]
+        if arm == "west":
+            x = outline.core_x0 + slot * (span + BACK_GAP)
             top = outline.core_y1
         else:
-            x = outline.core_x1 - (4 - column) * span - (3 - column) * BACK_GAP
+            x = outline.core_x1 - (2 - slot) * span - (1 - slot) * BACK_GAP
             top = outline.notch_y
         y = snap(top - height, M4_PITCH)
         while y + height > top:
             y = round(y - M4_PITCH, 4)
         west = (snap(x, SITE_WIDTH), y, "MY")
         east = (snap(x + width + channel, SITE_WIDTH), y, "R0")
-        places.append({"column": column, "west": west, "east": east,
+        places.append({"column": column, "arm": arm, "west": west, "east": east,
                        "channel": (west[0] + width, east[0]), "span": (west[0], east[0] + width)})
     return channel, places
+
+
+def arm_gap(places):
+    """Free stretch of the south edge between the west arm's columns and the south arm's."""
+    west_end = max(place["span"][1] for place in places if place["arm"] == "west")
+    south_start = min(place["span"][0] for place in places if place["arm"] == "south")
+    return west_end, south_start
 
 
 def fifo_layout(outline):
@@ -202,14 +218,14 @@ def pin_plan(outline, places):
     for name, y in spread(west, outline.core_y0, outline.notch_y, M4_PITCH, 0.012):
         pins.append((name, "M4", 0.0, y, "west"))
 
-    # South edge: read data under its column, address and enable between the arms
+    # South edge: read data under its column in bit order, so that from west to
+    # east come columns 0, 2, 1 and 3; address and enable between the arms
     for place in places:
         lo, hi = place["span"]
         column = place["column"]
         for name, x in spread(bus("rd_data", 512)[128 * column:128 * (column + 1)], lo, hi, M5_PITCH, 0.012):
             pins.append((name, "M5", x, 0.0, "south"))
-    gap_lo = places[1]["span"][1]
-    gap_hi = places[2]["span"][0]
+    gap_lo, gap_hi = arm_gap(places)
     middle = (gap_lo + gap_hi) / 2
     read_controls = ["rd_en"] + bus("rd_addr", 9)
     for name, x in spread(read_controls, middle - 2.0, middle + 2.0, M5_PITCH, 0.012):

@@ -10,7 +10,10 @@ Each run below was made at 8 threads with the flow's fixed seed, and
 detailed routing at 12. Slack is at SS with 5% OCV and 30 ps setup
 uncertainty: up to run 05 with ideal clocks and placement parasitics, then
 with the built tree and the parasitics of the stage (placement, global
-route, extraction). Hold is at FF. A dash marks a figure that the run did not reach. The record of
+route, extraction). Hold is at FF. Register skew is the spread of clock arrival over the core_clk
+registers at SS, and hold cells are the cells that hold repair inserted,
+counted by name. A dash marks a figure that the run did not reach or did not
+record. The record of
 each run holds the tool's lines, the diagnosis and the fix that followed.
 
 The following table lists the runs in order.
@@ -27,6 +30,8 @@ The following table lists the runs in order.
      - Overflow
      - DRC
      - Std-cell area (um2)
+     - Register skew (ps)
+     - Hold cells
    * - :doc:`01 <01_first_synthesis>`
      - before the first commit
      - synthesis
@@ -36,6 +41,8 @@ The following table lists the runs in order.
      - --
      - --
      - 11,205 (96,171 cells)
+     - --
+     - --
    * - :doc:`02 <02_trial_placement>`
      - between eb54b0f and 5513967
      - detailed placement
@@ -45,6 +52,8 @@ The following table lists the runs in order.
      - --
      - --
      - 12,586 (scan netlist)
+     - --
+     - --
    * - :doc:`03 <03_placement_descriptor_register>`
      - 229bfaf
      - detailed placement
@@ -54,6 +63,8 @@ The following table lists the runs in order.
      - --
      - --
      - 12,376 (scan netlist, 94,372 cells)
+     - --
+     - --
    * - :doc:`04 <04_placement_two_groups>`
      - e881f99
      - detailed placement
@@ -63,6 +74,8 @@ The following table lists the runs in order.
      - --
      - --
      - 12,650 (scan netlist, 96,867 cells)
+     - --
+     - --
    * - :doc:`05 <05_placement_rederived_outline>`
      - e881f99
      - detailed placement
@@ -72,6 +85,8 @@ The following table lists the runs in order.
      - --
      - --
      - 12,650 (scan netlist, 96,867 cells)
+     - --
+     - --
    * - :doc:`06 <06_clock_tree>`
      - e881f99
      - clock tree
@@ -81,6 +96,8 @@ The following table lists the runs in order.
      - --
      - --
      - 12,869 (placed)
+     - --
+     - 8,371
    * - :doc:`07 <07_global_route>`
      - e881f99
      - global route
@@ -90,6 +107,8 @@ The following table lists the runs in order.
      - 0
      - --
      - 14,444
+     - --
+     - --
    * - :doc:`08 <08_detailed_route>`
      - e881f99
      - detailed route, GDS (ECO not converged)
@@ -99,6 +118,8 @@ The following table lists the runs in order.
      - 0
      - 0 (router)
      - 14,444
+     - --
+     - --
    * - :doc:`09 <09_first_signoff>`
      - e881f99 (frozen)
      - full sign-off of run 08
@@ -108,6 +129,8 @@ The following table lists the runs in order.
      - 0
      - 0 beyond stock (drc)
      - 14,258 (sign-off's count)
+     - --
+     - 9,865
    * - :doc:`10 <10_second_pass_global_route>`
      - e881f99 (frozen), flow 8b2e67b
      - global route
@@ -117,6 +140,8 @@ The following table lists the runs in order.
      - 0
      - --
      - 14,850
+     - --
+     - --
    * - :doc:`11 <11_clean_signoff>`
      - e881f99 (frozen), flow ca5ec40
      - ``make signoff`` from a clean checkout, to GDS and full sign-off
@@ -126,6 +151,8 @@ The following table lists the runs in order.
      - 0
      - 0 beyond stock (drc)
      - 14,681 (sign-off's count)
+     - 151
+     - 13,465
    * - :doc:`12 <12_eco>`
      - e881f99 (frozen), flow of this record
      - ECO on run 11's database, routed, GDS and full sign-off (first attempt stopped at the placement check)
@@ -135,3 +162,5 @@ The following table lists the runs in order.
      - --
      - 0 beyond stock (drc)
      - 14,688 (sign-off's count)
+     - --
+     - --

@@ -16,7 +16,7 @@ import odb
 # Targets of the specification
 # ------------------------------------------------------------------------------
 
-UTILIZATION     = 43.5       # % of the L core less macros, scan netlist
+UTILIZATION     = 43.5       # % of the L core less macros, scan netlist, base revision
 UTILIZATION_TOL = 0.5        # % points, rounding of the outline to sites
 REGION_DENSITY  = 50.0       # % of a region's free area
 CHAIN_BALANCE   = 0.05       # core_clk chains, longest over shortest
@@ -230,7 +230,7 @@ def check_pins(block, plan, outline):
             if side != "south" or not lo <= x <= hi:
                 bad.append(f"{name} not on the south edge under column {bit // 128}")
         elif name.startswith(("rd_en", "rd_addr")):
-            lo, hi = columns[1]["span"][1], columns[2]["span"][0]
+            lo, hi = plan.arm_gap(columns)
             if side != "south" or not lo <= x <= hi:
                 bad.append(f"{name} not on the south edge between the arms")
         elif name in ("core_clk", "cfg_clk", "core_rst_n", "cfg_rst_n"):
@@ -242,10 +242,12 @@ def check_pins(block, plan, outline):
                 bad.append(f"{name} not on a notch edge")
         else:
             bad.append(f"{name} has no rule")
-    # Read data in bit order along the south edge
-    order = sorted((pin_side(block, block.findBTerm(f"rd_data[{bit}]"), outline)[2], bit) for bit in range(512))
-    if [bit for _, bit in order] != list(range(512)):
-        bad.append("rd_data is not in bit order from west to east")
+    # Read data of each column in bit order along the south edge
+    for column in range(4):
+        bits = range(128 * column, 128 * (column + 1))
+        order = sorted((pin_side(block, block.findBTerm(f"rd_data[{bit}]"), outline)[2], bit) for bit in bits)
+        if [bit for _, bit in order] != list(bits):
+            bad.append(f"rd_data of column {column} is not in bit order from west to east")
     report("pin_sides", not bad, f"{len(block.getBTerms())} ports on their edges" if not bad
            else f"{len(bad)} faults: " + "; ".join(bad[:6]))
 
@@ -253,7 +255,7 @@ def check_pins(block, plan, outline):
 # Utilization and regions
 # ------------------------------------------------------------------------------
 
-def check_density(block, netlist, plan, outline, macros):
+def check_density(block, netlist, plan, outline, macros, target=UTILIZATION):
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) \
         / block.getDbUnitsPerMicron() ** 2
     core = outline.core_area()
@@ -261,9 +263,9 @@ def check_density(block, netlist, plan, outline, macros):
         / netlist.getDbUnitsPerMicron() ** 2
     scan_flops = sum(1 for inst in netlist.getInsts() if inst.getMaster().getName().startswith("SDFH"))
     utilization = 100 * cell_area / (core - macro_area)
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOL and scan_flops > 0,
+    report("utilization", abs(utilization - target) <= UTILIZATION_TOL and scan_flops > 0,
            f"{utilization:.2f}% = {cell_area:.0f} um2 of scan netlist ({scan_flops} scan flops) over "
-           f"{core:.0f} - {macro_area:.0f} um2; target {UTILIZATION}% +- {UTILIZATION_TOL}")
+           f"{core:.0f} - {macro_area:.0f} um2; target {target}% +- {UTILIZATION_TOL}")
 
     placed = [inst for inst in std_cells(block) if inst.isPlaced()]
     placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in placed) \
@@ -458,6 +460,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="scan netlist database before the floorplan")
     parser.add_argument("--config", required=True, help="ORFS settings of the block")
     parser.add_argument("--floorplan", required=True, help="floorplan generator, for the regions")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION,
+                        help="target in %% (the final revision's is 47 in the base's outline)")
     args = parser.parse_args()
 
     spec = importlib.util.spec_from_file_location("floorplan", args.floorplan)
@@ -470,7 +474,7 @@ def main():
     outline = check_outline(block, plan)
     macros = check_macros(block, plan, outline)
     check_pins(block, plan, outline)
-    check_density(block, netlist, plan, outline, macros)
+    check_density(block, netlist, plan, outline, macros, args.utilization)
     check_vt(block)
     check_scan(block)
 
