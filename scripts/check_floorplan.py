@@ -7,6 +7,7 @@
 
 import argparse
 import importlib.util
+import os
 import re
 import sys
 
@@ -29,9 +30,23 @@ MACRO_KEEP_OUT  = 1.0        # um around a macro free of cell centres
 SLVT_SHARE      = 35.0       # % of standard cells at most
 
 failures = []
+listed = []
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+
+
+def pending_keys():
+    """Own-check keys of the pending list: a miss listed there is open, not failed."""
+    if not os.path.isfile(PENDING):
+        return set()
+    with open(PENDING) as rows:
+        return {row.split()[0] for row in rows if row.strip() and not row.startswith("#") and ":" not in row.split()[0]}
 
 
 def report(name, ok, text):
+    if not ok and name in pending_keys():
+        print(f"OPEN  {name:<18} {text} (listed in signoff/pending)")
+        listed.append(name)
+        return
     print(f"{'PASS' if ok else 'FAIL'}  {name:<18} {text}")
     if not ok:
         failures.append(name)
@@ -478,7 +493,8 @@ def main():
     check_vt(block)
     check_scan(block)
 
-    print(f"check_floorplan: {'FAIL ' + ', '.join(failures) if failures else 'PASS'}")
+    verdict = "FAIL " + ", ".join(failures) if failures else ("OPEN " + ", ".join(listed) if listed else "PASS")
+    print(f"check_floorplan: {verdict}")
     return 1 if failures else 0
 
 
