@@ -194,3 +194,49 @@ blocked for every other cell (``GPL-0301 Utilization 105.889 % exceeds
 100%``), and over a box of 5,484 um2 it counted 11,223 um2 of fixed cells
 inside the box, gave the group a negative utilization and diverged
 (``GPL-0307``). The fence was dropped.
+
+6 Placement at a density of 0.65
+================================
+
+With a placement density of 0.65 both extractors stayed beside the window
+ring in the corner, and each lane's expansion stages in the channel of its
+arm's inner column:
+
+.. code-block:: text
+
+   module           corner  west_arm  south_arm   (um2 of registers)
+   aligner.g_ring      443         0         25
+   lane[0].extract      80        40          0
+   lane[1].extract     101         0         19
+   lane[0].decode       13       189          0
+   lane[1].decode       62         4        136
+
+The floorplan check fails the corner's density, which is listed in
+``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL  region_density     corner 57.3%, west_arm 32.4%, south_arm 26.7%, notch_corner 47.0%; limit 50.0%
+
+The picture ``runs/placed.png`` shows the placed density of this run: the
+corner is full, the lanes' stages fill the channels of columns 2 and 1, and
+the channels of columns 0 and 3 hold little more than the column registers.
+
+The tree and the global route followed, with the stages up to the global
+route at 6 threads (two variants ran side by side). The global route had no
+overflow:
+
+.. code-block:: text
+
+   Total          3495855        847908           24.25%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 614599 um
+   global route report_wns
+   wns max 0.00
+
+Repair after the tree found 119 setup endpoints and met them, and hold
+repair inserted 877 buffers after the tree and 92 after the global route, at
+a margin of 20 ps. The project's clock check on the global route's estimate
+gave 94.2 ps of register skew at SS (151 ps in run 11), the array read port
+registers 18.9 ps from the mean arrival with 26.7 ps among themselves (52.7
+and 84.2 ps in run 11), and the DMA port registers 36.5 ps from the mean with
+36.9 ps among themselves, over the plan's 30 ps.
