@@ -9,7 +9,8 @@ SIGNOFF_INT4 = signoff run signoff/wds_int4.toml
 JOBS    ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks signoff handoff clean
+.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks int4-own-checks signoff handoff handoff-int4 \
+	handoff-update-base handoff-update-int4 clean
 
 all: flow-final
 
@@ -62,14 +63,42 @@ ci: model-test bench bench-lanes bench-int4 xcheck mutants coverage flow-check e
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The project's own checks run whatever the verdict, and either failing fails
-# the target.
-signoff: flow-final
-	$(SIGNOFF) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds; verdict=$$?; \
+# Both revisions are built to GDS, each with its ECO stage, and their views
+# handed off; the final revision starts from the base's routed database. The
+# project's own checks run whatever the verdicts, and any failure fails the
+# target.
+signoff: flow-final int4-flow-final handoff
+	$(SIGNOFF) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds; base=$$?; \
+		$(SIGNOFF_INT4) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds_int4; final=$$?; \
 		$(MAKE) -k own-checks; checks=$$?; \
-		test $$verdict -eq 0 -a $$checks -eq 0
+		$(MAKE) -k int4-own-checks; final_checks=$$?; \
+		test $$base -eq 0 -a $$final -eq 0 -a $$checks -eq 0 -a $$final_checks -eq 0
 
-handoff: flow-handoff
+# The final revision's layout checks read its own build folder.
+int4-own-checks: int4-src
+	$(MAKE) CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks \
+		vt-mix scan-shift port-clocks
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Each revision's views go to build/handoff/REVISION. The final revision's
+# are built too once its routed database exists.
+INT4_ROUTED = $(wildcard $(INT4_BUILD)/results/asap7/wds/base/6_final.odb)
+
+handoff: flow-handoff $(if $(INT4_ROUTED),handoff-int4)
+
+handoff-int4: int4-flow-handoff
+
+# The abstract and the pin table are committed in handoff/REVISION.
+handoff-update-base: flow-handoff-update
+
+handoff-update-int4: int4-flow-handoff-update
+
+# ------------------------------------------------------------------------------
+# Clean
+# ------------------------------------------------------------------------------
 
 clean:
 	rm -rf build/flow build/signoff build/handoff

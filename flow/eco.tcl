@@ -7,11 +7,27 @@
 # nets flow/eco_route.tcl then routes in a session of its own. In one session
 # the router and the extracted parasitics of two corners outgrew 47 GB.
 source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set_thread_count $::env(NUM_CORES)
+
+# ------------------------------------------------------------------------------
+# Corners and constraints
+# ------------------------------------------------------------------------------
+
+# Sign-off judges hold at TT as well, so the typical corner is loaded beside
+# the flow's two and hold is repaired at all three.
+define_corners slow typical fast
+foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
+foreach library [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] { read_liberty -corner typical $library }
+foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
+
 read_db $::env(WDS_ECO_IN)
 set block [ord::get_db_block]
 
+# The scan enable and test_mode must stay free, as in the flow, or the shift
+# paths into the SI pins get no hold repair here.
+if {![info exists ::env(WDS_SCAN_FREE)] || $::env(WDS_SCAN_FREE) != 1} {
+  error "eco: WDS_SCAN_FREE must be 1"
+}
 set ::clock_tree_built 1
 read_sdc $::env(WDS_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -19,44 +35,74 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ------------------------------------------------------------------------------
-# Extracted parasitics
+# Parasitics
 # ------------------------------------------------------------------------------
+
+# The global route's estimate is made first so that it becomes the source for
+# every net that the repair changes; read_spef then replaces it on all routed
+# nets. Without it, a buffered net kept its old extracted wire in run 12, and
+# the hold miss that the buffer made was hidden until sign-off.
+estimate_parasitics -global_routing
 
 # Each corner reads the SPEF on its own; read once, the fast corner would be
 # timed with the slow one's parasitics.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(WDS_ECO_OUT).spef
 write_spef $spef
-foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+foreach corner [sta::scenes] { read_spef -corner $corner $spef }
+report_parasitic_annotation
 
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-puts "eco: before, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints"
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+proc eco_report {step} {
+  global eco_figures
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set slew [expr {[sta::time_ui_sta [expr {[sta::max_slew_check_limit] - [sta::max_slew_check_slack]}]] * 1e9}]
+  set line [format "eco: %-9s setup %7.1f ps  hold" $step $setup]
+  dict set eco_figures $step setup $setup
+  foreach corner [sta::scenes] {
+    set hold [expr {[sta::worst_slack_scene $corner min] * 1e12}]
+    dict set eco_figures $step "hold $corner" $hold
+    append line [format " %s %6.1f" $corner $hold]
+  }
+  dict set eco_figures $step slew $slew
+  dict set eco_figures $step "slew misses" [sta::max_slew_violation_count]
+  puts [format "%s ps  slew %.3f ns  misses %d setup, %d hold, %d slew" $line $slew \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+
+eco_report before
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every cell that the repair left as it was is locked, so that legalization
-# moves only new and resized cells; their nets are routed again. Run 12 locked
-# the resized cells too, and legalization left six of them overlapping their
-# neighbours.
+remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_report design
 
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-puts "eco: after, [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints in the estimate"
+# The margins are half the flow's: here only the changed nets carry an
+# estimate, the rest are extracted.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
+eco_report setup
 
+# Setup repair sizes gates up, which loads their drivers, and splits and
+# rebuffers nets, so slew is repaired again on what it changed.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+eco_report slew
+
+# Every cell that the repair left as it was is locked, so that legalization
+# moves only new and resized cells; their nets are routed again. Run 12 locked
+# the resized cells too, and legalization left six of them overlapping their
+# neighbours. Hold repair legalizes the whole block by itself, so the cells
+# are locked before it.
 set status {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -66,25 +112,66 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+
+# Hold repair keeps setup: with -allow_setup_violations, run 12 put a delay
+# cell on core_rst_n and broke its 937 ps bound to the palette clock gate.
+repair_timing -hold -hold_margin 10
+eco_report hold
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]]} { $inst setPlacementStatus [dict get $status [$inst getName]] }
 }
 check_placement -verbose
 
+set added 0
+set resized 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} continue
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [$inst getMaster]} {
+    incr resized
+  } elseif {[dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]]} {
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+
+# The changed nets are estimated again from their new global routes, the
+# others keep their extracted parasitics.
+dict for {name net} $touched { est::estimate_parasitic_net [sta::find_net $name] }
+report_parasitic_annotation
+eco_report legalized
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+puts [format "eco: %-16s %9s %9s" figure before after]
+dict for {figure value} [dict get $eco_figures before] {
+  set unit [expr {$figure eq "slew" ? "ns" : ($figure eq "slew misses" ? "" : "ps")}]
+  set digits [expr {$figure eq "slew" ? 3 : ($figure eq "slew misses" ? 0 : 1)}]
+  puts [format "eco: %-16s %9.*f %9.*f" "$figure $unit" $digits $value $digits [dict get $eco_figures legalized $figure]]
+}
+puts [format "eco: %-16s %9s %9d" "cells added" "" $added]
+puts [format "eco: %-16s %9s %9d" "cells resized" "" $resized]
+puts [format "eco: %-16s %9s %9d" "cells removed" "" $removed]
+
 write_db $::env(WDS_ECO_OUT)

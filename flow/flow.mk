@@ -36,7 +36,7 @@ ORFS      = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_LATE = $(ORFS_BASE) DONT_USE_CELLS="$(strip $(FLOW_DONT_USE_LATE))"
 
 .PHONY: int4-src flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-eco flow-final \
-	flow-check flow-timing flow-image flow-picture flow-handoff flow-clean
+	flow-check flow-timing flow-image flow-picture flow-handoff flow-handoff-update flow-clean
 
 # ------------------------------------------------------------------------------
 # Floorplan scripts
@@ -106,8 +106,8 @@ flow-route: flow-global-route
 	$(ORFS_LATE) route NUM_CORES=12
 
 # The ECO reads the routed database as the router left it, so a second run
-# repeats the same repair instead of adding to it. It is not yet part of the
-# path to GDS: its detailed routing did not converge (see runs).
+# repeats the same repair instead of adding to it. It lies on the path to
+# GDS: the final stage reads its result as the routed database.
 flow-eco: flow-route
 	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
@@ -117,7 +117,7 @@ flow-eco: flow-route
 			WDS_ECO_IN=$(FLOW_ODB)/5_4_eco_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco.odb && \
 		cp $(FLOW_ODB)/5_4_eco.odb $(FLOW_ODB)/5_route.odb; fi
 
-flow-final: flow-route
+flow-final: flow-eco
 	$(ORFS_LATE) finish
 	python3 scripts/stamps.py record
 
@@ -129,7 +129,8 @@ flow-final: flow-route
 # placement.
 flow-check: flow-place
 	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py --placed $(FLOW_ODB)/3_place.odb \
-		--netlist $(FLOW_ODB)/1_synth.odb --config flow/config.mk --floorplan flow/floorplan.py
+		--netlist $(FLOW_ODB)/1_synth.odb --config flow/config.mk --floorplan flow/floorplan.py \
+		--utilization $(if $(filter int4,$(FLOW_REVISION)),47,43.5)
 
 flow-timing: flow-global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing \
@@ -153,22 +154,48 @@ flow-picture: flow-final
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF_DIR     = $(CURDIR)/build/handoff
-HANDOFF_CORNERS = slow fast
+HANDOFF_DIR     = $(CURDIR)/build/handoff/$(FLOW_REVISION)
+HANDOFF_KEPT    = $(CURDIR)/handoff/$(FLOW_REVISION)
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES   = func shift capture
 
-# Each corner's timing view comes from a session of its own. The views read
-# the functional constraints as sign-off does, with the scan enable held.
+# read_liberty.tcl reads a list NAME_LIB_FILES for each corner in CORNERS. The
+# platform has the TT libraries in TC_NLDM_LIB_FILES but no such list for a
+# typical corner, so ORFS gets one, with $$ so that it expands inside ORFS.
+HANDOFF_ORFS = $(ORFS) run NUM_CORES=4 WDS_SCAN_FREE=0 \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	WDS_HANDOFF_REVISION=$(FLOW_REVISION) WDS_HANDOFF_DIR=$(HANDOFF_DIR) \
+	WDS_HANDOFF_ODB=$(FLOW_ODB)/6_final.odb WDS_HANDOFF_SPEF=$(FLOW_ODB)/6_final.spef
+
+# A written constraint file holds no sourced file, variable, environment
+# value, computed value or call of the sign-off helpers. Object names may
+# hold a $$, but only inside their braces.
+HANDOFF_UNRESOLVED = (^|[[;])[[:space:]]*(source|set|proc|if|foreach|expr)[[:space:]]|(^|[[:space:]])[$$]|\{\*\}|[$$](::)?env|mean_clock_arrival|at_mean_arrival
+
+# Each mode's constraints are written in a session with every corner loaded,
+# and each corner's timing view in a session of its own. The platform's
+# extraction rules hold one corner only, so the final report's SPEF serves
+# SS, TT and FF alike.
 flow-handoff: flow-final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
-	grep -v "^set_driving_cell" constraints/func.sdc > $(FLOW_BUILD)/handoff_view.sdc
-	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
-		RUN_LOG_NAME_STEM=7_handoff_$(corner) CORNERS=$(corner) WDS_SCAN_FREE=0 \
-		WDS_HANDOFF_ODB=$(FLOW_ODB)/6_final.odb WDS_HANDOFF_SPEF=$(FLOW_ODB)/6_final.spef \
-		WDS_HANDOFF_SDC=$(FLOW_BUILD)/handoff_view.sdc WDS_HANDOFF_DIR=$(HANDOFF_DIR) &&) true
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_$(mode) CORNERS="$(HANDOFF_CORNERS)" \
+		WDS_HANDOFF_SDC=$(CURDIR)/constraints/$(mode).sdc &&) true
+	$(foreach mode,$(HANDOFF_MODES),test -s $(HANDOFF_DIR)/constraints/$(mode).sdc && \
+		! grep -n -E '$(HANDOFF_UNRESOLVED)' $(HANDOFF_DIR)/constraints/$(mode).sdc &&) true
+	grep -v "^set_driving_cell" $(HANDOFF_DIR)/constraints/func.sdc > $(FLOW_BUILD)/handoff_view.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl \
+		RUN_LOG_NAME_STEM=7_handoff_$(corner) CORNERS=$(corner) WDS_HANDOFF_SDC=$(FLOW_BUILD)/handoff_view.sdc &&) true
 	cp $(FLOW_ODB)/6_final.gds $(HANDOFF_DIR)/wds.gds
 	cp $(FLOW_ODB)/6_final.spef $(HANDOFF_DIR)/wds.spef
-	cp constraints/*.sdc $(HANDOFF_DIR)/constraints/
-	ls -l $(HANDOFF_DIR)
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
+
+# The abstract and the pin table are kept in the repository, and sign-off
+# compares them with the ones just built.
+flow-handoff-update: flow-handoff
+	mkdir -p $(HANDOFF_KEPT)
+	cp $(HANDOFF_DIR)/wds.lef $(HANDOFF_DIR)/wds_pins.csv $(HANDOFF_KEPT)/
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects \

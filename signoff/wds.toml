@@ -92,3 +92,16 @@ reason = "words held from their request toggle until the acknowledge returns"
 [[goal]]
 figure = "die_area_um2"
 max    = 42866
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Abstract and pin table as committed, against those that make handoff builds.
+[[rebuilt]]
+committed = "handoff/base/wds.lef"
+built     = "build/handoff/base/wds.lef"
+
+[[rebuilt]]
+committed = "handoff/base/wds_pins.csv"
+built     = "build/handoff/base/wds_pins.csv"
