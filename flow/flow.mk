@@ -126,11 +126,13 @@ flow-final: flow-eco
 # ------------------------------------------------------------------------------
 
 # The keep-out rule needs legal positions, so the check reads the detailed
-# placement.
+# placement. The base's outline is sized for 43.5%; the final revision's
+# utilization in that frozen outline is what the drop adds, about 47%, so
+# its band is a point wide.
 flow-check: flow-place
 	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py --placed $(FLOW_ODB)/3_place.odb \
 		--netlist $(FLOW_ODB)/1_synth.odb --config flow/config.mk --floorplan flow/floorplan.py \
-		--utilization $(if $(filter int4,$(FLOW_REVISION)),47,43.5)
+		$(if $(filter int4,$(FLOW_REVISION)),--utilization 47 --tolerance 1.0,--utilization 43.5)
 
 flow-timing: flow-global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing \

@@ -270,7 +270,7 @@ def check_pins(block, plan, outline):
 # Utilization and regions
 # ------------------------------------------------------------------------------
 
-def check_density(block, netlist, plan, outline, macros, target=UTILIZATION):
+def check_density(block, netlist, plan, outline, macros, target=UTILIZATION, tolerance=UTILIZATION_TOL):
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) \
         / block.getDbUnitsPerMicron() ** 2
     core = outline.core_area()
@@ -278,9 +278,9 @@ def check_density(block, netlist, plan, outline, macros, target=UTILIZATION):
         / netlist.getDbUnitsPerMicron() ** 2
     scan_flops = sum(1 for inst in netlist.getInsts() if inst.getMaster().getName().startswith("SDFH"))
     utilization = 100 * cell_area / (core - macro_area)
-    report("utilization", abs(utilization - target) <= UTILIZATION_TOL and scan_flops > 0,
+    report("utilization", abs(utilization - target) <= tolerance and scan_flops > 0,
            f"{utilization:.2f}% = {cell_area:.0f} um2 of scan netlist ({scan_flops} scan flops) over "
-           f"{core:.0f} - {macro_area:.0f} um2; target {target}% +- {UTILIZATION_TOL}")
+           f"{core:.0f} - {macro_area:.0f} um2; target {target}% +- {tolerance}")
 
     placed = [inst for inst in std_cells(block) if inst.isPlaced()]
     placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in placed) \
@@ -477,6 +477,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan generator, for the regions")
     parser.add_argument("--utilization", type=float, default=UTILIZATION,
                         help="target in %% (the final revision's is 47 in the base's outline)")
+    parser.add_argument("--tolerance", type=float, default=UTILIZATION_TOL, help="band around the target in %% points")
     args = parser.parse_args()
 
     spec = importlib.util.spec_from_file_location("floorplan", args.floorplan)
@@ -489,7 +490,7 @@ def main():
     outline = check_outline(block, plan)
     macros = check_macros(block, plan, outline)
     check_pins(block, plan, outline)
-    check_density(block, netlist, plan, outline, macros, args.utilization)
+    check_density(block, netlist, plan, outline, macros, args.utilization, args.tolerance)
     check_vt(block)
     check_scan(block)
 
