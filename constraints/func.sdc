@@ -98,8 +98,19 @@ set_output_delay {*}$cfg_outside -min 0    $control_outputs
 # The scan outputs need no budget here: scan_en gates them low. Implementation
 # leaves the inputs free, as it does the enables, so that repair buffers their
 # wires to the chains' first flops.
+# The tester drives them at the mean clock arrival, as in the scan modes, so
+# implementation gives them that input delay and hold repair pads the short
+# wire to each chain's first flop; without it they had no hold check there and
+# missed it by 16 ps in sign-off's shift mode (run 13).
 if {!$wds_implementation} {
   set_case_analysis 0 [get_ports {scan_in[*]}]
+} else {
+  set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+    scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+  set_input_delay {*}$core_outside -max 281 $core_scan_inputs
+  set_input_delay {*}$core_outside -min 0   $core_scan_inputs
+  set_input_delay {*}$cfg_outside  -max 1500 [get_ports {scan_in[15]}]
+  set_input_delay {*}$cfg_outside  -min 0    [get_ports {scan_in[15]}]
 }
 
 # ------------------------------------------------------------------------------
