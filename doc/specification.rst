@@ -1159,7 +1159,7 @@ replacement fails on ASAP7. The swap does not share a session with the
 constraints: a swap in a session that had read them emptied every timing
 exception that named the swapped flops. The chains are stitched by location
 after global placement. They are laid out as the following table gives, with
-the flop counts of run 05.
+the flop counts of run 13.
 
 .. list-table::
    :header-rows: 1
@@ -1167,25 +1167,25 @@ the flop counts of run 05.
 
    * - Chains
      - Clock
-     - Flops, run 05
+     - Flops, run 13
      - Rule
    * - ``scan_in[14:0]`` to ``scan_out[14:0]``
      - ``core_clk``
-     - 846 or 847 each (planned about 590)
+     - 587 or 588 each
      - Balanced to within 5% of each other
    * - ``scan_in[15]`` to ``scan_out[15]``
      - ``cfg_clk``
      - 98 (planned about 300)
      - Its own length
 
-The 12,792 scan flops include 8 synchronizer first stages, and no chain ends
+The 8,907 scan flops include 8 synchronizer first stages, and no chain ends
 on one. Because ``SDFHx1`` has only a QN output, every stage of a chain
 inverts, and a chain of ``n`` flops delivers its input inverted when ``n`` is
 odd. Each ``scan_out`` is driven through an AND gate with ``scan_en``, so it
 stays low in func mode, and the scan inputs are held at 0 by case analysis in
 func mode. With ``test_mode`` high, the clock gates are forced open and the
-reset synchronizers are bypassed. Every chain is to be shifted end to end in
-a scan shift simulation of the routed netlist, which has not yet been run.
+reset synchronizers are bypassed. Every chain is shifted end to end in a
+scan shift simulation of the routed netlist (``make scan-shift``).
 
 13 Size and Vt mix
 ==================
