@@ -108,8 +108,12 @@ section 2.
      - 27
 
 The exact places are in the pin table, which ``make handoff`` writes from the
-routed database into the hand-off folder (``build/handoff/wds_pins.csv``)
-beside the LEF abstract. It has one line for each pin shape, with the port,
+routed database into each revision's hand-off folder
+(``build/handoff/base/wds_pins.csv`` and ``build/handoff/int4/wds_pins.csv``)
+beside the LEF abstract. Both tables and abstracts are also kept in the
+repository under ``handoff/``, and sign-off compares them with the built
+ones. Its first line is a comment that names its generator, so a reader must
+skip lines that start with ``#``. It has one line for each pin shape, with the port,
 its direction, its layer and the centre of the shape in um, in the same
 block coordinates as the abstract. The table is the same for both revisions.
 
@@ -330,22 +334,26 @@ The reset pins go only to synchronizers. The budgets are the same in both
 revisions.
 
 The Liberty views of the hand-off are timing models extracted from the
-routed block with its parasitics, one at SS and one at FF. They are made in
+routed block with its parasitics, one at each of SS, TT and FF, each written
+in a session with only its corner loaded. They are made in
 the functional mode, with ``scan_en`` held low and without the input driver
 of the constraints, because the model would otherwise count the driver's
 delay into every arc. They give each input's setup and hold and each
 output's delay against the block's clock pins, with the block's own clock
 tree propagated, so the insertion delay inside the block is part of the
 arcs. The chip is timed against these views. They do not cover the shift
-and capture modes, and no TT view is made.
+and capture modes. The kit's extraction rules hold one RC model, so one SPEF
+serves all three corners.
 
 11 Hand-off views
 =================
 
 ``make handoff`` builds the hand-off views of the base revision into
-``build/handoff/``, and ``make int4-flow-handoff`` builds those of the final
-revision. Both targets write to the same folder, so the views of one
-revision must be moved before the other's are built. The views are listed in
+``build/handoff/base/``, and those of the final revision into
+``build/handoff/int4/`` once the final revision's routed database exists
+(``make handoff-int4`` builds them alone). ``make handoff-update-base`` and
+``make handoff-update-int4`` copy the abstract and the pin table into the
+repository. The views are listed in
 the following table, and the exact file list is given by the Makefile.
 
 .. list-table::
@@ -359,14 +367,14 @@ the following table, and the exact file list is given by the Makefile.
    * - LEF
      - Abstract with the outline, notch, pins and obstructions
    * - Liberty
-     - Timing models of the block at SS and FF (section 10)
+     - Timing models of the block at SS, TT and FF (section 10)
    * - Netlist
      - Verilog netlist of the routed block, with scan
    * - SPEF
      - Extracted parasitics of the routed block
    * - SDC
-     - Constraints by mode (func, shift and capture), and the functional
-       constraints as the hand-off session wrote them
+     - Constraints of each mode (func, shift and capture), written out on
+       the routed block so that each file holds every value itself
    * - Pin table
      - Every pin shape with its layer and place (section 4)
 
