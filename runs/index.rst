@@ -164,3 +164,25 @@ The following table lists the runs in order.
      - 14,688 (sign-off's count)
      - --
      - --
+   * - :doc:`13 <13_two_lanes>`
+     - 2a8291f (frozen, two lanes), flow 16f67d5
+     - global route (placement attempts, first floorplan stopped at global route)
+     - 0.0 (global route, after repair)
+     - 0
+     - met (20 ps margin)
+     - 0 (first floorplan: did not converge)
+     - --
+     - 8,147 (scan netlist, 61,499 cells)
+     - 94.2 (global route)
+     - --
+   * - :doc:`14 <14_eco_signoff>`
+     - 2a8291f (frozen), flow 3997cf7
+     - detailed route, ECO, GDS, full sign-off
+     - +5.5
+     - 0
+     - +12.2 (func), +8.1 (test modes)
+     - 0
+     - 0 beyond stock (drc)
+     - 9,510 (sign-off's count, 72,387 cells)
+     - 81.5
+     - 9,364
