@@ -13,38 +13,57 @@ same pins.
 
 ## Targets and results
 
-Layout figures of the two-lane design are being produced by run 13 (see `runs/13_two_lanes.rst`); until its
-sign-off run is recorded, only the figures below that name a bench run or run 13's global route are measured on
-the current design. The four-lane figures of runs 01 to 12 are history and are not repeated here.
+The base revision's figures come from run 14 (`runs/14_eco_signoff.rst`): the placement and global route of run 13
+continued in a copy of the build with the flow of commit `3997cf7` through detailed routing, the ECO stage, GDS,
+the hand-off views, every sign-off check in the three modes and the project's own checks. Every sign-off check
+passed but `record`, whose file still held the four-lane figures; the run was repeated with `--record` to write
+`runs/signoff.csv`. The stages up to the global route ran at 6 threads, and the layout has not yet been rebuilt
+from a clean checkout. The final revision's bench figures come from `make bench-int4`; its layout is in progress.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| Half fill time (two lanes) | 512 cycles | 512 | 512 (INT4 tiles: 512) | `make bench`, `make bench-int4`, `test=workload` |
+| core_clk setup at SS, 5% OCV | 0.937 ns | +5.5 ps (TT +191 ps, FF +270 ps) | -- | sign-off, run 14 |
+| Hold in func, shift and capture, SS to FF | no violation | +8.1 ps at the worst (shift, SS); func at FF +12.2 ps | -- | sign-off, run 14 |
+| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 38.7 ps | -- | sign-off `clocks`, run 14 |
+| Port registers, skew among themselves | 30 ps (plan) | **DMA 33.3 ps, array read 30.5 ps**; offsets 31.3 and 21.8 ps against 46.9 | -- | `make port-clocks`, run 14 |
+| Register clock skew | 30 ps (plan) | **81.5 ps** (151 ps in run 11) | -- | `make port-clocks`, run 14 |
+| Clock slew at TT | at most 60 ps | 29.3 ps | -- | sign-off, run 14 |
+| Data slew | at most 0.32 ns | 0.302 ns at SS, none over | -- | sign-off `electrical`, run 14 |
+| Half fill time (two lanes) | 512 cycles | 512 | 512 (INT4 tiles: 512) | `make bench`, `make bench-int4` |
 | Array read latency | at most 4 cycles | 3 | 3 | bench, `test=latency` |
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
 | Block queued behind its own beat (finding S3) | not bounded | 41 | 42 | bench, `ingress_queued_latency_cycles` |
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
-| Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 23.3% | same outline by construction | run 13 |
-| Utilization of the L core less macros | 43.5% (base), about 47% (final) | 43.48% | not yet placed | floorplan check, run 13 |
-| Region density | at most 50% a region | **corner 57.3%** | -- | floorplan check, run 13 |
-| core_clk setup at SS | 0.937 ns | 0 ps after repair at global route (estimate) | -- | run 13 |
-| Register clock skew | 30 ps (plan) | **94.2 ps** at global route (estimate) | -- | `make port-clocks`, run 13 |
-| Cells | about 49,000 planned, ceiling 98,000 | 61,499 synthesized | -- | run 13 |
+| Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | same outline and pins by construction | run 13, goal `die_area_um2` |
+| Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% (placed, run 15 in progress) | floorplan check |
+| Region density | at most 50% a region (plan) | **corner 57.3%** | -- | floorplan check, run 13 |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,181 um | -- | sign-off `routing`, run 14 |
+| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) at 126.9 mW, an estimate with typical-only macros | -- | sign-off `ir`, run 14 |
+| DRC and LVS | clean | pass (no marker beyond stock blocks') | -- | sign-off, run 14 |
+| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | -- | `make vt-mix`, run 14 |
+| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,387 placed, 9,364 hold cells | 65,565 synthesized | sign-off `size`, run 14 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | pass | sign-off, run 14; `signoff run signoff/wds_int4.toml --only mutants` |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | -- | sign-off, run 14 |
+| Scan shift through every chain | all 16 | 16 of 16 | -- | `make scan-shift`, run 14 |
 
 ## Status
 
 Closed: two lanes (`LANES` = 2) set by the sizing rule, with write steering that picks each column's lane, a
 payload queue and start lead sized from `LANES`, and the bench passing at two, three and four lanes; RTL frozen
-again at `2a8291f`; the outline derived again from the two-lane scan netlist and held by a `die_area_um2` goal;
-the two-lane review (`doc/design_review.rst`, findings L1 to L7); the INT4 specification (Kisangani-WDS
-Specification, section 15), RTL, model and bench as patches in `eco/int4/`, whose bench passes (`make bench-int4`)
-and whose mutants pass.
+again at `2a8291f`; the outline derived again from the two-lane scan netlist and held by a `die_area_um2` goal; the
+two-lane review (`doc/design_review.rst`, findings L1 to L7); the base revision's layout through the ECO stage,
+which is now on the path to GDS, with every sign-off check passing in run 14; the INT4 specification
+(Kisangani-WDS Specification, section 15), RTL, model and bench as patches in `eco/int4/`, whose bench and mutants
+pass; the hand-off targets of both revisions, and the base's committed LEF and pin table.
 
-Open: the two-lane layout is between global and detailed routing; sign-off, the ECO stage on the path to GDS, the
-final revision's layout, the hand-off views of both revisions and release 1.0 are not done. The floorplan check's
-region density fails in the corner (57.3% against 50%), because both extractors read the whole window ring and
-must stay beside it (run 13). The DMA port registers spread 36.9 ps among themselves at global route, against the
-plan's 30 ps. Finding S3 stays open.
+Open: the base revision is **not signed off** yet. Its sign-off verdict in run 14 was FAIL on `record` alone, the
+recorded re-run is in progress, and the layout has not been rebuilt by one `make signoff` from a clean checkout.
+Two of the project's own checks miss, both listed in `signoff/pending`: the corner's density (57.3% against 50%,
+because both extractors read the whole window ring and must stay beside it) and the port registers' skew among
+themselves (DMA 33.3 ps, array read 30.5 ps, against the plan's 30 ps). The register skew is 81.5 ps against the
+plan's 30 ps, and hold repair still inserts 9,364 cells at a 20 ps margin, where the measured difference between
+the flow's estimate and the extracted figure is about 8 ps. The final revision is placed and routing; its
+sign-off, its ECO stage, its hand-off views and release 1.0 are not done. Finding S3 stays open.
 
 ## Use
 
