@@ -66,9 +66,17 @@ figures:
 
    SIGNOFF FAIL wds (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, levels, faults
 
-The run was repeated with ``--record`` to write the two-lane figures into
-``runs/signoff.csv``. The main figures are given in the following table,
-against run 11.
+The run was repeated with ``--record``, which wrote the two-lane figures into
+``runs/signoff.csv`` and gave the verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS wds: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The lock comparison was not applicable because the copy of the build had no
+locked copy beside it; the locked limits themselves are included by the
+configuration and were judged. The main figures are given in the following
+table, against run 11.
 
 .. list-table::
    :header-rows: 1

@@ -1,17 +1,18 @@
 name,figure,value
-wds,bench_half_fill_cycles,256
+wds,bench_half_fill_cycles,512
 wds,bench_ingress_latency_cycles,10
+wds,bench_ingress_queued_latency_cycles,41
 wds,bench_read_latency_cycles,3
-wds,cell_area_um2,14680.7
-wds,core_area_um2,51849.7
-wds,die_area_um2,53877.9
+wds,cell_area_um2,9510.34
+wds,core_area_um2,41087.7
+wds,die_area_um2,42864.9
 wds,excepted_endpoints,300
 wds,exceptions,33
-wds,hold_slack_ns,-0.012566
+wds,hold_slack_ns,0.008098
 wds,max_delays_ns,0.937
 wds,period_ns,0.937
-wds,power_mw,143.872
-wds,setup_slack_ns,-0.04107
-wds,synth_cells,96855
-wds,timed_endpoints,82832
-wds,wire_length_um,880383
+wds,power_mw,126.88
+wds,setup_slack_ns,0.00548
+wds,synth_cells,61487
+wds,timed_endpoints,59468
+wds,wire_length_um,492181

@@ -16,9 +16,9 @@ same pins.
 The base revision's figures come from run 14 (`runs/14_eco_signoff.rst`): the placement and global route of run 13
 continued in a copy of the build with the flow of commit `3997cf7` through detailed routing, the ECO stage, GDS,
 the hand-off views, every sign-off check in the three modes and the project's own checks. Every sign-off check
-passed but `record`, whose file still held the four-lane figures; the run was repeated with `--record` to write
-`runs/signoff.csv`. The stages up to the global route ran at 6 threads, and the layout has not yet been rebuilt
-from a clean checkout. The final revision's bench figures come from `make bench-int4`; its layout is in progress.
+passed but `record`, whose file still held the four-lane figures; the run repeated with `--record` wrote
+`runs/signoff.csv` and gave **SIGNOFF PASS** for `wds`. The stages up to the global route ran at 6 threads, and
+the layout has not yet been rebuilt by one `make signoff` from a clean checkout. The final revision's bench figures come from `make bench-int4`; its layout is in progress.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
@@ -56,9 +56,8 @@ which is now on the path to GDS, with every sign-off check passing in run 14; th
 (Kisangani-WDS Specification, section 15), RTL, model and bench as patches in `eco/int4/`, whose bench and mutants
 pass; the hand-off targets of both revisions, and the base's committed LEF and pin table.
 
-Open: the base revision is **not signed off** yet. Its sign-off verdict in run 14 was FAIL on `record` alone, the
-recorded re-run is in progress, and the layout has not been rebuilt by one `make signoff` from a clean checkout.
-Two of the project's own checks miss, both listed in `signoff/pending`: the corner's density (57.3% against 50%,
+Open: the base revision's database of run 14 gives SIGNOFF PASS, but the block is **not signed off**: the layout
+has not been rebuilt by one `make signoff` from a clean checkout, and two of the project's own checks miss, both listed in `signoff/pending`: the corner's density (57.3% against 50%,
 because both extractors read the whole window ring and must stay beside it) and the port registers' skew among
 themselves (DMA 33.3 ps, array read 30.5 ps, against the plan's 30 ps). The register skew is 81.5 ps against the
 plan's 30 ps, and hold repair still inserts 9,364 cells at a 20 ps margin, where the measured difference between
