@@ -39,9 +39,33 @@ one for each lane's third stage). The global route had no overflow
 violations in 64 minutes, 27.1 GB at the peak. The routed block holds 76,870
 standard cells, 9,979 of them hold cells by name (9,364 in the base).
 
-3 Not done
+3 Sign-off
 ==========
 
-The final revision's ECO stage was not run in this run: its routing would
-have taken another 40 minutes. Its sign-off result is given in section 4 of
-this record once the run ends.
+The sign-off command judged the final revision's routed database with every
+check in the three modes, the frozen outline and pins against the base's
+routed database of run 14, and ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 201 s
+   PASS  slack        54 of 54 items passed, 966 s
+   SIGNOFF PASS wds_int4: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup at SS is +10.8 ps (TT +173 ps, FF +256 ps), the worst hold +1.4 ps, at
+FF in func +7.2 ps. The worst data slew is 0.314 ns, register skew 68.1 ps,
+port skew 33.8 ps, clock slew 30.6 ps at TT, static IR drop 2.60% (18.2 mV)
+at 130.0 mW, wire length 528,376 um. Mutants reach 93.3% and 95% in control,
+coverage 99.76% of lines and 99.66% of branches. The project's own checks on
+this build (``make int4-own-checks``): SLVT 4.35% of 76,870 cells, all 16
+chains shift, and the port-register check misses its 30 ps skew budget as
+the base does (DMA 32.2 ps, array read 30.1 ps at SS), listed in
+``signoff/pending``. The committed pin table equals the base's.
+
+4 Not done
+==========
+
+The final revision's ECO stage was not run: its routing would have taken
+another 40 minutes, and the routed database met every sign-off check
+without it. ``make signoff`` runs it, so a clean rebuild will differ. The
+stages up to the global route ran at 4 threads.

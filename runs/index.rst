@@ -186,3 +186,14 @@ The following table lists the runs in order.
      - 9,510 (sign-off's count, 72,387 cells)
      - 81.5
      - 9,364
+   * - :doc:`15 <15_final_revision>`
+     - final revision (eco/int4 on 2a8291f), flow 3997cf7
+     - detailed route, GDS, full sign-off (ECO stage not run)
+     - +10.8
+     - 0
+     - +7.2 (func), +1.4 (worst)
+     - 0
+     - 0 beyond stock (drc)
+     - 65,553 cells synthesized, 76,870 placed
+     - 68.1
+     - 9,979

@@ -18,33 +18,33 @@ continued in a copy of the build with the flow of commit `3997cf7` through detai
 the hand-off views, every sign-off check in the three modes and the project's own checks. Every sign-off check
 passed but `record`, whose file still held the four-lane figures; the run repeated with `--record` wrote
 `runs/signoff.csv` and gave **SIGNOFF PASS** for `wds`. The stages up to the global route ran at 6 threads, and
-the layout has not yet been rebuilt by one `make signoff` from a clean checkout. The final revision's bench figures come from `make bench-int4`; its layout is in progress.
+the layout has not yet been rebuilt by one `make signoff` from a clean checkout. The final revision's figures come from run 15 (`runs/15_final_revision.rst`): its patched RTL laid out in the base's outline, pins and macros, routed and judged by the sign-off command (**SIGNOFF PASS** for `wds_int4`, frozen outline and pins included), without its ECO stage, and its bench from `make bench-int4`.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.937 ns | +5.5 ps (TT +191 ps, FF +270 ps) | -- | sign-off, run 14 |
-| Hold in func, shift and capture, SS to FF | no violation | +8.1 ps at the worst (shift, SS); func at FF +12.2 ps | -- | sign-off, run 14 |
-| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 38.7 ps | -- | sign-off `clocks`, run 14 |
-| Port registers, skew among themselves | 30 ps (plan) | **DMA 33.3 ps, array read 30.5 ps**; offsets 31.3 and 21.8 ps against 46.9 | -- | `make port-clocks`, run 14 |
-| Register clock skew | 30 ps (plan) | **81.5 ps** (151 ps in run 11) | -- | `make port-clocks`, run 14 |
-| Clock slew at TT | at most 60 ps | 29.3 ps | -- | sign-off, run 14 |
-| Data slew | at most 0.32 ns | 0.302 ns at SS, none over | -- | sign-off `electrical`, run 14 |
+| core_clk setup at SS, 5% OCV | 0.937 ns | +5.5 ps (TT +191 ps, FF +270 ps) | +10.8 ps (TT +173 ps, FF +256 ps) | sign-off, runs 14 and 15 |
+| Hold in func, shift and capture, SS to FF | no violation | +8.1 ps at the worst (shift, SS); func at FF +12.2 ps | +1.4 ps at the worst; func at FF +7.2 ps | sign-off, runs 14 and 15 |
+| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 38.7 ps | pass; port skew 33.8 ps | sign-off `clocks`, runs 14 and 15 |
+| Port registers, skew among themselves | 30 ps (plan) | **DMA 33.3 ps, array read 30.5 ps**; offsets 31.3 and 21.8 ps against 46.9 | **DMA 32.2 ps, array read 30.1 ps** | `make port-clocks`, runs 14 and 15 |
+| Register clock skew | 30 ps (plan) | **81.5 ps** (151 ps in run 11) | **68.1 ps** | `make port-clocks`, runs 14 and 15 |
+| Clock slew at TT | at most 60 ps | 29.3 ps | 30.6 ps | sign-off, runs 14 and 15 |
+| Data slew | at most 0.32 ns | 0.302 ns at SS, none over | 0.314 ns, none over | sign-off `electrical`, runs 14 and 15 |
 | Half fill time (two lanes) | 512 cycles | 512 | 512 (INT4 tiles: 512) | `make bench`, `make bench-int4` |
 | Array read latency | at most 4 cycles | 3 | 3 | bench, `test=latency` |
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
 | Block queued behind its own beat (finding S3) | not bounded | 41 | 42 | bench, `ingress_queued_latency_cycles` |
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
-| Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | same outline and pins by construction | run 13, goal `die_area_um2` |
-| Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% (placed, run 15 in progress) | floorplan check |
-| Region density | at most 50% a region (plan) | **corner 57.3%** | -- | floorplan check, run 13 |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,181 um | -- | sign-off `routing`, run 14 |
-| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) at 126.9 mW, an estimate with typical-only macros | -- | sign-off `ir`, run 14 |
-| DRC and LVS | clean | pass (no marker beyond stock blocks') | -- | sign-off, run 14 |
-| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | -- | `make vt-mix`, run 14 |
-| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,387 placed, 9,364 hold cells | 65,565 synthesized | sign-off `size`, run 14 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | pass | sign-off, run 14; `signoff run signoff/wds_int4.toml --only mutants` |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | -- | sign-off, run 14 |
-| Scan shift through every chain | all 16 | 16 of 16 | -- | `make scan-shift`, run 14 |
+| Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | same outline and pins, judged by sign-off `frozen` | run 13, goal `die_area_um2` |
+| Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check, runs 13 and 15 |
+| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%** | floorplan check, runs 13 and 15 |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,181 um | 0 router violations, 528,376 um | sign-off `routing`, runs 14 and 15 |
+| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) at 126.9 mW, an estimate with typical-only macros | 2.60% (18.2 mV) at 130.0 mW, an estimate | sign-off `ir`, runs 14 and 15 |
+| DRC and LVS | clean | pass (no marker beyond stock blocks') | pass | sign-off, runs 14 and 15 |
+| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | 4.35% routed (9.30% synthesized) | `make vt-mix`, runs 14 and 15 |
+| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,387 placed, 9,364 hold cells | 65,553 synthesized, 76,870 placed, 9,979 hold cells | sign-off `size`, runs 14 and 15 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 95% | sign-off, runs 14 and 15 |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | 99.76%, 99.66% | sign-off, runs 14 and 15 |
+| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift`, runs 14 and 15 |
 
 ## Status
 
@@ -61,8 +61,9 @@ has not been rebuilt by one `make signoff` from a clean checkout, and two of the
 because both extractors read the whole window ring and must stay beside it) and the port registers' skew among
 themselves (DMA 33.3 ps, array read 30.5 ps, against the plan's 30 ps). The register skew is 81.5 ps against the
 plan's 30 ps, and hold repair still inserts 9,364 cells at a 20 ps margin, where the measured difference between
-the flow's estimate and the extracted figure is about 8 ps. The final revision is placed and routing; its
-sign-off, its ECO stage, its hand-off views and release 1.0 are not done. Finding S3 stays open.
+the flow's estimate and the extracted figure is about 8 ps. The final revision gives SIGNOFF PASS
+on run 15's database, which was routed without its ECO stage. Neither revision has been rebuilt by `make signoff`
+from a clean checkout, so release 1.0 is not named. Finding S3 stays open.
 
 ## Use
 
