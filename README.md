@@ -54,7 +54,8 @@ again at `2a8291f`; the outline derived again from the two-lane scan netlist and
 two-lane review (`doc/design_review.rst`, findings L1 to L7); the base revision's layout through the ECO stage,
 which is now on the path to GDS, with every sign-off check passing in run 14; the INT4 specification
 (Kisangani-WDS Specification, section 15), RTL, model and bench as patches in `eco/int4/`, whose bench and mutants
-pass; the hand-off targets of both revisions, and the base's committed LEF and pin table.
+pass; the final revision laid out in the base's outline with identical pins and judged SIGNOFF PASS (run 15); the
+hand-off targets of both revisions, with both revisions' LEF and pin tables committed.
 
 Open: the base revision's database of run 14 gives SIGNOFF PASS, but the block is **not signed off**: the layout
 has not been rebuilt by one `make signoff` from a clean checkout, and two of the project's own checks miss, both listed in `signoff/pending`: the corner's density (57.3% against 50%,
