@@ -170,7 +170,7 @@ HANDOFF_ORFS = $(ORFS) run NUM_CORES=4 WDS_SCAN_FREE=0 \
 	WDS_HANDOFF_ODB=$(FLOW_ODB)/6_final.odb WDS_HANDOFF_SPEF=$(FLOW_ODB)/6_final.spef
 
 # A written constraint file holds no sourced file, variable, environment
-# value, computed value or call of the sign-off helpers. Object names may
+# value, computed value or call of the sign-off command's procedures. Object names may
 # hold a $$, but only inside their braces.
 HANDOFF_UNRESOLVED = (^|[[;])[[:space:]]*(source|set|proc|if|foreach|expr)[[:space:]]|(^|[[:space:]])[$$]|\{\*\}|[$$](::)?env|mean_clock_arrival|at_mean_arrival
 
