@@ -9,7 +9,7 @@ SIGNOFF_INT4 = signoff run signoff/wds_int4.toml
 JOBS    ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks int4-own-checks signoff handoff handoff-int4 \
+.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks int4-own-checks signoff signoff-base signoff-final handoff handoff-int4 \
 	handoff-update-base handoff-update-int4 clean
 
 all: flow-final
@@ -64,20 +64,31 @@ ci: model-test bench bench-lanes bench-int4 xcheck mutants coverage flow-check e
 # ------------------------------------------------------------------------------
 
 # Both revisions are built to GDS, each with its ECO stage, and their views
-# handed off; the final revision starts from the base's routed database. The
-# project's own checks run whatever the verdicts, and any failure fails the
-# target.
-signoff: flow-final int4-flow-final handoff
-	$(SIGNOFF) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds; base=$$?; \
-		$(SIGNOFF_INT4) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds_int4; final=$$?; \
-		$(MAKE) -k own-checks; checks=$$?; \
-		$(MAKE) -k int4-own-checks; final_checks=$$?; \
-		test $$base -eq 0 -a $$final -eq 0 -a $$checks -eq 0 -a $$final_checks -eq 0
+# handed off. The final revision starts from the base's routed database, so
+# its flow waits for the base's; two jobs let the base's sign-off run while
+# the final revision is laid out. The base's sign-off then gets only
+# SIGNOFF_JOBS_BESIDE jobs, since the final revision's detailed route holds
+# twelve of the fifteen cores. Each revision's own checks run whatever its
+# verdict, and any failure fails the target.
+SIGNOFF_JOBS_BESIDE ?= 3
+
+signoff:
+	$(MAKE) --no-print-directory -j2 -k signoff-base signoff-final
+
+signoff-base: flow-handoff
+	$(SIGNOFF) -j $(SIGNOFF_JOBS_BESIDE) $(SIGNOFF_FLAGS) --out build/signoff/wds; verdict=$$?; \
+		$(MAKE) --no-print-directory -k own-checks; checks=$$?; \
+		test $$verdict -eq 0 -a $$checks -eq 0
+
+signoff-final: handoff-int4
+	$(SIGNOFF_INT4) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/wds_int4; verdict=$$?; \
+		$(MAKE) --no-print-directory -k int4-own-checks; checks=$$?; \
+		test $$verdict -eq 0 -a $$checks -eq 0
 
 # The final revision's layout checks read its own build folder.
 int4-own-checks: int4-src
 	$(MAKE) CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks \
-		vt-mix scan-shift port-clocks
+		CHECKS_UTILIZATION="--utilization 47 --tolerance 1.0" vt-mix scan-shift port-clocks floorplan-check
 
 # ------------------------------------------------------------------------------
 # Hand-off

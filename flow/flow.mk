@@ -27,7 +27,9 @@ space := $(empty) $(empty)
 # inputs rebuild a stage.
 FLOW_STAMPS := $(shell python3 scripts/stamps.py restore >&2)
 
-ORFS_BASE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS runs one stage at a time, also when make signoff runs both revisions
+# side by side.
+ORFS_BASE = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	WDS_BUILD=$(FLOW_BUILD) \
@@ -130,9 +132,8 @@ flow-final: flow-eco
 # utilization in that frozen outline is what the drop adds, about 47%, so
 # its band is a point wide.
 flow-check: flow-place
-	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py --placed $(FLOW_ODB)/3_place.odb \
-		--netlist $(FLOW_ODB)/1_synth.odb --config flow/config.mk --floorplan flow/floorplan.py \
-		$(if $(filter int4,$(FLOW_REVISION)),--utilization 47 --tolerance 1.0,--utilization 43.5)
+	$(MAKE) --no-print-directory CHECKS_RESULTS=$(FLOW_ODB) floorplan-check \
+		$(if $(filter int4,$(FLOW_REVISION)),CHECKS_UTILIZATION="--utilization 47 --tolerance 1.0")
 
 flow-timing: flow-global-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_3_timing \
@@ -222,6 +223,8 @@ $(INT4_SRC)/applied: $(INT4_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv 
 
 int4-src: $(INT4_SRC)/applied
 
-int4-flow-%: int4-src
+# Every stage of the final revision waits for the base's routed database,
+# which its floorplan reads.
+int4-flow-%: int4-src flow-final
 	$(MAKE) --no-print-directory FLOW_BUILD=$(INT4_BUILD) FLOW_RTL=$(CURDIR)/$(INT4_SRC)/rtl FLOW_REVISION=int4 \
 		CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks flow-$*

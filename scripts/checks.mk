@@ -6,9 +6,9 @@ PYTHON         ?= python3
 CHECKS_BUILD   ?= build/checks
 CHECKS_RESULTS  = $(or $(FLOW_ODB),build/flow/results/asap7/wds/base)
 
-.PHONY: own-checks xcheck vt-mix scan-shift port-clocks
+.PHONY: own-checks xcheck vt-mix scan-shift port-clocks floorplan-check
 
-own-checks: xcheck vt-mix scan-shift port-clocks
+own-checks: xcheck vt-mix scan-shift port-clocks floorplan-check
 
 # ------------------------------------------------------------------------------
 # Outputs after reset, four-state
@@ -60,3 +60,17 @@ scan-shift:
 	$(if $(SCAN_SHIFT_ODB),,$(error scan_shift: no placed database in $(CHECKS_RESULTS)))
 	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(SCAN_SHIFT_ODB) --out $(CHECKS_BUILD)/scan_shift \
 		--figure $(CHECKS_BUILD)/scan_shift.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Utilization, region density, keep-outs and pin sides on the detailed
+# placement, without building it: make flow-check builds it first.
+CHECKS_UTILIZATION ?= --utilization 43.5
+
+floorplan-check:
+	@test -f $(CHECKS_RESULTS)/3_place.odb || (echo "floorplan_check: no detailed placement in $(CHECKS_RESULTS)"; false)
+	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py --placed $(CHECKS_RESULTS)/3_place.odb \
+		--netlist $(CHECKS_RESULTS)/1_synth.odb --config flow/config.mk --floorplan flow/floorplan.py \
+		$(CHECKS_UTILIZATION)
