@@ -41,8 +41,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The global route's estimate is made first so that it becomes the source for
 # every net that the repair changes; read_spef then replaces it on all routed
 # nets. Without it, a buffered net kept its old extracted wire in run 12, and
-# the hold miss that the buffer made was hidden until sign-off.
-estimate_parasitics -global_routing
+# the hold miss that the buffer made was hidden until sign-off. Where a stored
+# route misses a pin, repair stops with RSZ-0074 after its first changes, and
+# the stage runs again in a new session with the placement's estimate
+# (WDS_ECO_ESTIMATE = placement).
+set eco_estimate [expr {[info exists ::env(WDS_ECO_ESTIMATE)] ? $::env(WDS_ECO_ESTIMATE) : "global_routing"}]
+puts "eco: changed nets are estimated from the $eco_estimate"
+estimate_parasitics -$eco_estimate
 
 # Each corner reads the SPEF on its own; read once, the fast corner would be
 # timed with the slow one's parasitics.

@@ -109,12 +109,19 @@ flow-route: flow-global-route
 
 # The ECO reads the routed database as the router left it, so a second run
 # repeats the same repair instead of adding to it. It lies on the path to
-# GDS: the final stage reads its result as the routed database.
+# GDS: the final stage reads its result as the routed database. Repair
+# estimates the nets that it changes from their stored global routes; where
+# one of those misses a pin, repair stops (RSZ-0074) after its first changes,
+# and the repair runs again in a new session with the placement's estimate.
+FLOW_ECO_REPAIR = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=12 \
+	WDS_ECO_IN=$(FLOW_ODB)/5_3_fillcell.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco_repair.odb
+
 flow-eco: flow-route
 	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
-		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco NUM_CORES=12 \
-			WDS_ECO_IN=$(FLOW_ODB)/5_3_fillcell.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco_repair.odb && \
+		{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=5_4_eco || \
+			{ grep -q "RSZ-0074" $(FLOW_LOG)/5_4_eco.log && \
+			$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=5_4_eco_placement WDS_ECO_ESTIMATE=placement; }; } && \
 		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route NUM_CORES=12 \
 			WDS_ECO_IN=$(FLOW_ODB)/5_4_eco_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco.odb && \
 		cp $(FLOW_ODB)/5_4_eco.odb $(FLOW_ODB)/5_route.odb; fi
