@@ -16,8 +16,9 @@ only faults that they could show with a failing case. Each fault was fixed
 in the specification before design work began. A second set of cases, S1
 and S2, was checked later against the pipeline and reset design, and fixed
 in the same way. S3 was found by reasoning on the design as built and is
-open. E1 was found by a probe of the bench. The two-lane plan was reviewed
-again (section 2.2).
+open. E1 was found by a probe of the bench, and E2 by the error and
+queued-tile bench (``wds_queue_error_tb``), written from the specification
+after the RTL freeze. The two-lane plan was reviewed again (section 2.2).
 
 A blocker stops a target from being met at all. A major fault breaks a
 target or a function in a case that will occur. A minor fault costs margin
@@ -181,9 +182,31 @@ following table.
        the first bad block set no flag. The zero fill was right.
      - Minor
      - The interface states the outcome as built: the first bad block always
-       sets its flag, and later bad blocks of the tile can set theirs.
-     - None in the bench, whose malformed tiles hold one bad block each. Seen
-       by a probe of the final revision's bench.
+       sets its flag, and every later bad block of the tile that is wholly
+       received sets its own.
+     - ``test=bad_blocks`` of the error and queued-tile bench, seeds 1 and 2,
+       in the coverage and mutant checks of both revisions. Tiles with two
+       and three bad blocks at distances of 1 to 57 blocks, and with an early
+       end, a cut, a missing ``dma_sot`` and an overrun, each followed by a
+       good tile. A later bad block of another kind set its flag in 63 of the
+       65 such groups that held one. In the other two it lay past an early
+       ``dma_eot``.
+   * - E2
+     - A zero-run block whose stated length differs from the size that its
+       count gives, and whose pairs reach beyond weight 15, sets both
+       ``length_mismatch`` and ``run_overflow`` (ERROR reads 0x06), where the
+       check order lets only ``length_mismatch`` set its flag. A block stated
+       shorter than its count gives has its pairs read from the next block's
+       bits, which can set ``run_overflow`` in the same way. The zeros are
+       right.
+     - Minor
+     - Open, listed. RTL frozen. The interface keeps the check order as the
+       requirement and states the deviation.
+     - ``test=check_order`` of the error and queued-tile bench, which fails
+       in both revisions on its first such tile. ``make bench-check-order``
+       holds each run to its row in the pending list. A probe of the bench
+       that went on past the first failure found 3 of the run's 7 malformed
+       tiles affected.
 
 2.2 Two-lane review
 -------------------
@@ -216,14 +239,16 @@ interface. The findings are listed in the following table.
    * - L2
      - The ingress definition admitted a block waiting behind an earlier
        tile's blocks with the FIFO empty: a one-beat tile of 64 empty
-       blocks followed by a second tile gives the second tile's first block
-       33 edges.
+       blocks followed right behind by a second one gives the second tile's
+       first block 38 edges (39 in the final revision).
      - Major
      - The bound is defined for a block that arrives while no earlier block
        of any tile waits for issue. The specification states both queued
        waits.
-     - Own-tile wait in ``test=latency``. The wait behind an earlier tile is
-       not measured.
+     - Own-tile wait in ``test=latency``. The wait behind an earlier tile in
+       ``test=queued_tiles`` of the error and queued-tile bench,
+       ``ingress_queued_tile_latency_cycles`` (38, base revision; 39, final
+       revision; coverage check of each revision), with no limit.
    * - L3
      - The interface still gave the four-lane half fill of 256 cycles.
      - Major

@@ -645,16 +645,26 @@ table. The bit is the ERROR bit that the event sets.
 
 A beat must start a tile when it is the first beat after a core reset or the
 first after a ``dma_eot`` beat. A block's checks are made in the order code,
-length, run overflow, and only the first that fails sets its flag. The blocks
-after the first bad block of a tile are written as zeros. The first bad block
-always sets its flag. A later bad block of the same tile can set its own flag
-as well, because code and length are checked at issue and run overflow and
-the lengths of zero-run and bitmap blocks two edges later in the lane, so that
-a later block can be checked before the first one is known to be bad. The
-flags of a tile therefore hold the first bad block's flag and at most the
-flags of its later bad blocks. Events of different kinds in one tile set their
-flags together, for example ``early_eot`` and ``reserved_code``, and the
-zeros then start at the earlier of the two places.
+length, run overflow, and only the first that fails sets its flag. The built
+block departs from this rule in one case. A zero-run block that fails the
+length check also sets ``run_overflow`` when its pairs, read as its count
+gives them, reach beyond weight 15. A block stated shorter than its count
+gives has those pairs read from the next block's bits. This is a known
+deviation of the frozen RTL, listed in Kisangani-WDS Design Review (finding
+E2). The block and the rest of its tile are still written as zeros.
+
+The blocks after the first bad block of a tile are written as zeros. The
+first bad block always sets its flag, and every later bad block of the tile
+that is wholly received sets its own flag as well, at any distance from the
+first. Code and length are checked at issue, and run overflow and the
+lengths of zero-run and bitmap blocks two edges later in the lane. No check
+of a later block depends on the blocks before it. The flags of a tile
+therefore hold the flags of every bad block that it received. A bad block
+that is not wholly received before an early ``dma_eot`` is written as zeros
+and sets no flag. Events of other kinds in the same tile set their flags
+together with those of its bad blocks, for example ``early_eot`` and
+``reserved_code`` for a bad block received before the early end, and the
+zeros then start at the first bad block.
 
 10 Reset behaviour at the ports
 ===============================
@@ -808,8 +818,15 @@ Kisangani-WDS Specification, sections 3 and 15.4. The base revision's
 figures come from ``make bench`` and the final revision's from
 ``make bench-int4``, in each case from the bench's ``latency`` and
 ``workload`` runs at two lanes. The ingress figure covers a block whose
-issue is not held behind earlier blocks of its own tile, as that
-specification defines it.
+issue is not held behind earlier blocks, as that specification defines it.
+The figures for tiles queued behind an earlier tile come from the
+``queued_tiles`` run of the error and queued-tile bench
+(``wds_queue_error_tb``) at two lanes, as the coverage check of each
+revision runs it (``make coverage`` for the base revision). In that run a
+one-beat tile of 64 empty zero-run blocks is sent with the FIFO empty and its
+header already parsed, and the tiles named below follow it. The first block
+of a one-beat payload is taken as written 31 cycles before the last, because
+its 64 blocks issue two a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -847,6 +864,42 @@ specification defines it.
      - 41
      - 42
      - None
+   * - ``ingress_queued_tile_latency_cycles``
+     - The first block of a second such tile sent behind the first, which
+       waits for the earlier tile's blocks to issue. The largest over gaps
+       of 0, 3, 10, 20 and 28 cycles, which comes with no gap.
+     - 38 (base), 39 (final)
+     - 38
+     - 39
+     - None
+   * - ``ingress_queued_tile_last_latency_cycles``
+     - The last block of that second tile
+     - 69 (base), 70 (final)
+     - 69
+     - 70
+     - None
+   * - ``ingress_queued_chain_latency_cycles``
+     - The first block of a third such tile right behind the second
+     - 66 (base), 67 (final)
+     - 66
+     - 67
+     - None
+   * - ``ingress_queued_tail_latency_cycles``
+     - The last block of a tile sent right behind the first, whose 63
+       empty blocks end in its first payload beat and whose dense block 63
+       lies alone in its second
+     - 68 (base), 69 (final)
+     - 68
+     - 69
+     - None
+   * - ``ingress_idle_gap_latency_cycles``
+     - The first block of a one-beat tile sent 40 cycles after the first
+       tile, with its header beats right before its payload, so that the
+       header is parsed only as the payload arrives
+     -
+     - 12
+     - 13
+     - 14
    * - ``half_fill_cycles``
      - In the sustained workload, with the FIFO kept non-empty and the
        sequencer releasing promptly, the largest interval between the rising
@@ -865,6 +918,8 @@ specification defines it.
      - 512
      - 512
 
-The queued figure has no limit of its own, because the ingress bound is
-defined for a block that is not held. It is listed as an open finding in
-Kisangani-WDS Design Review.
+The queued figures have no limit of their own, because the ingress bound is
+defined for a block that is not held. They are listed as findings S3 and L2
+in Kisangani-WDS Design Review. A tile that arrives after an idle gap is not
+held, and its figure is held to the ingress bound of 14 although its header
+is parsed late.

@@ -331,15 +331,31 @@ behind earlier blocks, because blocks issue ``LANES`` a cycle. Within its own
 tile, the last block of a beat that holds ``n`` block ends waits
 ``ceil(n / LANES) - 1`` cycles. The worst case of that kind is a one-beat
 payload of 64 empty zero-run blocks, whose last block takes 10 + 31 = 41
-edges at two lanes (25 at four). A block can wait behind an earlier tile as
-well, even with the FIFO empty, when that tile's blocks are still issuing: a
-second such one-beat tile sent right behind the first adds up to 32 cycles
-at two lanes, about 73 edges in all. The bench measures the own-tile case in
-``test=latency`` and prints it as ``ingress_queued_latency_cycles``, 41 at
-two lanes in the base revision (``make bench``) and 42 in the final revision
-(``make bench-int4``). The case behind an earlier tile is not measured. Its
-``ingress_latency_cycles`` leaves every such wait out, as the definition
-does (Kisangani-WDS Design Review, findings S3 and L2).
+edges at two lanes (25 at four). The bench measures it in ``test=latency``
+and prints it as ``ingress_queued_latency_cycles``, 41 at two lanes in the
+base revision (``make bench``) and 42 in the final revision
+(``make bench-int4``).
+
+A block can wait behind an earlier tile as well, even with the FIFO empty,
+when that tile's blocks are still issuing. Such a one-beat tile issues for 32
+cycles at two lanes. A second one sent right behind it brings its payload
+beat four cycles later, after its three header beats, so it waits 28 of those
+cycles. Its first block takes 10 + 28 = 38 edges and its last block
+38 + 31 = 69. A third tile of the chain waits for the second's 32 issue
+cycles less its own four, and its first block takes 38 + 28 = 66 edges.
+Where the second tile's block 63 lies alone in a second payload beat, which
+arrives one cycle later, that block takes 69 - 1 = 68 edges. Each figure is
+one edge more in the final revision. The ``queued_tiles`` run of the error
+and queued-tile bench (``wds_queue_error_tb``) measures these cases at two
+lanes and prints 38, 69, 66 and 68 in the base revision and 39, 70, 67 and
+69 in the final revision, as the coverage check of each revision runs it
+(``make coverage`` for the base revision). None of these waits has a bound,
+and ``ingress_latency_cycles`` leaves every such wait out, as the definition
+does (Kisangani-WDS Design Review, findings S3 and L2). A tile that arrives
+after an idle gap is not held, and the same run holds it to the bound of 14.
+With its header beats sent right before its payload it takes 12 edges (13 in
+the final revision), two more than the count above, which assumes the header
+is already parsed.
 
 3.2 Read pipeline
 -----------------

@@ -226,6 +226,7 @@ $(INT4_SRC)/applied: $(INT4_PATCHES) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv 
 	tar cf - rtl tb model | tar xf - -C $(INT4_SRC)
 	for patch in $(INT4_PATCHES); do patch -p1 -s -d $(INT4_SRC) < $$patch || exit 1; done
 	cd $(INT4_SRC) && python3 model/wds_vectors.py --out tests/cases
+	cd $(INT4_SRC) && python3 model/wds_queue_error_vectors.py --out tests/cases
 	touch $@
 
 int4-src: $(INT4_SRC)/applied

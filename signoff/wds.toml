@@ -11,6 +11,17 @@ odb   = "build/flow/results/asap7/wds/base/6_final.odb"
 gds   = "build/flow/results/asap7/wds/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# Tiles with several bad blocks, and tiles queued behind an earlier tile. The
+# bench's check_order run fails and is listed in signoff/pending instead.
+[[extra_bench]]
+top      = "wds_queue_error_tb"
+files    = ["tb/wds_queue_error_tb.sv"]
+plusargs = ["+test=bad_blocks", "+test=bad_blocks +seed=2", "+test=queued_tiles"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -33,6 +33,8 @@ the layout has not yet been rebuilt by one `make signoff` from a clean checkout.
 | Array read latency | at most 4 cycles | 3 | 3 | bench, `test=latency` |
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
 | Block queued behind its own beat (finding S3) | not bounded | 41 | 42 | bench, `ingress_queued_latency_cycles` |
+| Block queued behind an earlier tile (finding L2) | not bounded | 38 (last block 69) | 39 (70) | extra bench `test=queued_tiles`, sign-off `coverage` |
+| Flags of a block that fails two checks (finding E2) | the first failing check's alone | **length_mismatch and run_overflow** | **same** | extra bench `test=check_order`, `make bench-check-order` |
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
 | Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | same outline and pins, judged by sign-off `frozen` | run 13, goal `die_area_um2` |
 | Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check, runs 13 and 15 |
@@ -58,9 +60,10 @@ pass; the final revision laid out in the base's outline with identical pins and 
 hand-off targets of both revisions, with both revisions' LEF and pin tables committed.
 
 Open: the base revision's database of run 14 gives SIGNOFF PASS, but the block is **not signed off**: the layout
-has not been rebuilt by one `make signoff` from a clean checkout, and two of the project's own checks miss, both listed in `signoff/pending`: the corner's density (57.3% against 50%,
-because both extractors read the whole window ring and must stay beside it) and the port registers' skew among
-themselves (DMA 33.3 ps, array read 30.5 ps, against the plan's 30 ps). The register skew is 81.5 ps against the
+has not been rebuilt by one `make signoff` from a clean checkout, and three of the project's own checks miss, all listed in `signoff/pending`: the corner's density (57.3% against 50%,
+because both extractors read the whole window ring and must stay beside it), the port registers' skew among
+themselves (DMA 33.3 ps, array read 30.5 ps, against the plan's 30 ps), and the error flags of a zero-run block
+that fails the length check, which also sets `run_overflow` (finding E2, in the frozen RTL of both revisions). The register skew is 81.5 ps against the
 plan's 30 ps, and hold repair still inserts 9,364 cells at a 20 ps margin, where the measured difference between
 the flow's estimate and the extracted figure is about 8 ps. The final revision gives SIGNOFF PASS
 on run 15's database, which was routed without its ECO stage. Neither revision has been rebuilt by `make signoff`
@@ -73,19 +76,20 @@ The project needs the sign-off command `signoff` installed on the machine, OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model self-test, bench, bench at 3 and 4 lanes, final revision's bench, four-state check, mutants, coverage, flow to placement, floorplan check, early sign-off |
+| `make ci` | the test command that `.ci/run` calls: model self-test, bench, bench at 3 and 4 lanes, final revision's bench, the listed check-order miss, four-state check, mutants, coverage, flow to placement, floorplan check, early sign-off |
 | `make bench` | `signoff run signoff/wds.toml --only lock,design,bench` |
 | `make bench-lanes` | the bench on the RTL at 3 and 4 lanes |
+| `make bench-check-order` | the extra bench's `test=check_order` on both revisions, which passes while each run fails as its row in `signoff/pending` quotes |
 | `make int4-src` | applies the patches of `eco/int4/` to a copy of the RTL, model and bench in `build/int4/src/` |
 | `make bench-int4` | the final revision's bench, `signoff run signoff/wds_int4.toml --only lock,design,bench` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement in `build/flow/` |
 | `make flow-check` | the floorplan and scan check on the placed database |
 | `make vectors` | writes the bench's vectors in `tests/cases/` from the reference model |
 | `make flow-final` | the flow to GDS: clock tree, global and detailed routing, final report and GDS |
-| `make flow-eco` | the ECO stage on the routed database: repair on extracted parasitics, then routing again |
+| `make flow-eco` | the ECO stage on the routed database: repair on extracted parasitics, then routing again; where a stored global route misses a pin (RSZ-0074), the repair runs again from the placement's estimate |
 | `make int4-flow-<stage>` | a flow stage of the final revision in `build/int4/flow/`, on the base's outline, pins and macros |
-| `make signoff` | the flow to GDS, every sign-off check, then the project's own checks (`make own-checks`) |
-| `make own-checks` | the project's own checks: four-state reset simulation, SLVT share, scan shift through every chain, clock arrival at each interface's port registers |
+| `make signoff` | both revisions to GDS with their ECO stages, their hand-off views, every sign-off check of each and the project's own checks (`make signoff-base` and `make signoff-final`, run as two jobs: the base's sign-off runs while the final revision is laid out) |
+| `make own-checks` | the project's own checks: four-state reset simulation, SLVT share, scan shift through every chain, clock arrival at each interface's port registers, and the floorplan check (`make int4-own-checks` for the final revision) |
 | `make handoff` | the hand-off views in `build/handoff/` |
 
 `build/` is a link to a folder under `/var/cache` on the development machine; a fresh checkout makes it a plain
@@ -96,7 +100,7 @@ folder. Stages are rebuilt when their inputs' content changes (`scripts/stamps.p
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file, and the register-file model |
-| `tb/`, `model/`, `tests/cases/` | top-level bench, reference model and generated vectors |
+| `tb/`, `model/`, `tests/cases/` | top-level bench, the error and queued-tile bench, reference model and generated vectors |
 | `eco/int4/` | the final revision's patches (RTL, model, bench) and its design description |
 | `constraints/` | SDC of the modes `func`, `shift` and `capture` |
 | `flow/` | flow settings by stage, floorplan generators, scan scripts and hooks |
