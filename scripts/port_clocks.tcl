@@ -152,6 +152,26 @@ foreach {name clock patterns} $interfaces {
   }
 }
 
-wds_line $figure [expr {$misses ? "port_clocks verdict fail $misses" : "port_clocks verdict pass"}]
+# A miss listed in signoff/pending is open, not failed. A listed row with no
+# miss under it must go, so it fails.
+set listed 0
+set pending [file normalize [file join [file dirname [info script]] .. signoff pending]]
+if {[file exists $pending]} {
+  set handle [open $pending]
+  foreach row [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)} $row -> key] && $key eq "port_clocks"} { set listed 1 }
+  }
+  close $handle
+}
+
+if {$misses && $listed} {
+  wds_line $figure "port_clocks verdict open $misses (listed in signoff/pending)"
+} elseif {$misses} {
+  wds_line $figure "port_clocks verdict fail $misses"
+} elseif {$listed} {
+  wds_line $figure "port_clocks verdict fail: no miss, so its row in signoff/pending must go"
+} else {
+  wds_line $figure "port_clocks verdict pass"
+}
 close $figure
-if {$misses} { exit 1 }
+if {($misses && !$listed) || (!$misses && $listed)} { exit 1 }
