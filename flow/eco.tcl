@@ -85,6 +85,13 @@ eco_report before
 # ------------------------------------------------------------------------------
 
 remove_fillers
+
+# With the placement's estimate nothing routes the nets that repair makes
+# globally, and the router leaves a net without guides open (three in the
+# final revision's first run). The incremental global route then starts
+# before repair, so that it takes every net that repair changes.
+if {$eco_estimate eq "placement"} { global_route -start_incremental }
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
@@ -127,7 +134,7 @@ eco_report hold
 # Legalization
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
+if {$eco_estimate ne "placement"} { global_route -start_incremental }
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $status [$inst getName]]} { $inst setPlacementStatus [dict get $status [$inst getName]] }
@@ -158,6 +165,13 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+}
+if {[llength $unguided]} { error "eco: [llength $unguided] nets have no global route: [lrange $unguided 0 9]" }
 
 # The changed nets are estimated again from their new global routes, the
 # others keep their extracted parasitics.
