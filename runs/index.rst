@@ -197,3 +197,14 @@ The following table lists the runs in order.
      - 65,553 cells synthesized, 76,870 placed
      - 68.1
      - 9,979
+   * - :doc:`16 <16_clean_rebuild>`
+     - 2a8291f (frozen) and its final revision, flow 3b96441 with c885545 and f3b752f
+     - both revisions from a clean checkout by make signoff: detailed route, ECO, GDS, hand-off, full sign-off
+     - +5.2 (base)
+     - 0
+     - +11.0 (base, FF, every mode)
+     - 0
+     - 0 beyond stock (drc)
+     - 9,510 (base, 72,391 cells)
+     - 80.6 (base)
+     - 9,368 (base)

@@ -7,67 +7,62 @@ eight 256x128 banks that the MAC array reads 512 bits a cycle. It is built in AS
 0.937 ns) with a 200 MHz register port on `cfg_clk`, on an L-shaped outline whose northeast notch is left to the
 array's sequencer.
 
+<img src="runs/final_routed.png" alt="Routed final revision" width="480">
+
+*The final revision as routed in run 16 (`scripts/layout_picture.py` on its GDS).*
+
 There are two revisions: the base revision, whose RTL is frozen at commit `2a8291f`, and the final revision, which
 adds the INT4 block mode as a patch set in `eco/int4/` on a copy of the frozen RTL, in the same outline with the
 same pins.
 
 ## Targets and results
 
-The base revision's figures come from run 14 (`runs/14_eco_signoff.rst`): the placement and global route of run 13
-continued in a copy of the build with the flow of commit `3997cf7` through detailed routing, the ECO stage, GDS,
-the hand-off views, every sign-off check in the three modes and the project's own checks. Every sign-off check
-passed but `record`, whose file still held the four-lane figures; the run repeated with `--record` wrote
-`runs/signoff.csv` and gave **SIGNOFF PASS** for `wds`. The stages up to the global route ran at 6 threads, and
-the layout has not yet been rebuilt by one `make signoff` from a clean checkout. The final revision's figures come from run 15 (`runs/15_final_revision.rst`): its patched RTL laid out in the base's outline, pins and macros, routed and judged by the sign-off command (**SIGNOFF PASS** for `wds_int4`, frozen outline and pins included), without its ECO stage, and its bench from `make bench-int4`.
+The figures come from run 16 (`runs/16_clean_rebuild.rst`), one `make signoff` in a fresh clone with an empty
+build folder, started at commit `3b96441` with the ECO change of `c885545` taken in before either ECO stage ran.
+The base revision's figures are run 16's. In run 16 the final revision's ECO stage left three nets open (sign-off `lvs` and `parasitics` failed), the flow was mended (`f3b752f`) and the final revision is being built again from its ECO stage; until that run is judged, its column gives run 15's figures (routed without an ECO stage, `runs/15_final_revision.rst`), marked *run 15*.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.937 ns | +5.5 ps (TT +191 ps, FF +270 ps) | +10.8 ps (TT +173 ps, FF +256 ps) | sign-off, runs 14 and 15 |
-| Hold in func, shift and capture, SS to FF | no violation | +8.1 ps at the worst (shift, SS); func at FF +12.2 ps | +1.4 ps at the worst; func at FF +7.2 ps | sign-off, runs 14 and 15 |
-| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 38.7 ps | pass; port skew 33.8 ps | sign-off `clocks`, runs 14 and 15 |
-| Port registers, skew among themselves | 30 ps (plan) | **DMA 33.3 ps, array read 30.5 ps**; offsets 31.3 and 21.8 ps against 46.9 | **DMA 32.2 ps, array read 30.1 ps** | `make port-clocks`, runs 14 and 15 |
-| Register clock skew | 30 ps (plan) | **81.5 ps** (151 ps in run 11) | **68.1 ps** | `make port-clocks`, runs 14 and 15 |
-| Clock slew at TT | at most 60 ps | 29.3 ps | 30.6 ps | sign-off, runs 14 and 15 |
-| Data slew | at most 0.32 ns | 0.302 ns at SS, none over | 0.314 ns, none over | sign-off `electrical`, runs 14 and 15 |
-| Half fill time (two lanes) | 512 cycles | 512 | 512 (INT4 tiles: 512) | `make bench`, `make bench-int4` |
+| core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +188.5 ps, FF +267.1 ps) | +10.8 ps (TT +173 ps, FF +256 ps), *run 15* | sign-off `slack` |
+| Hold in func, shift and capture, SS to FF | no violation | +11.0 ps at the worst (FF, every mode); SS +30.5 ps, TT +20.1 ps | +1.4 ps at the worst; func at FF +7.2 ps, *run 15* | sign-off `slack` |
+| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 39.2 ps (func at SS 28.8 ps) | pass; port skew 33.8 ps, *run 15* | sign-off `clocks` |
+| Port registers, skew among themselves | 30 ps (plan) | **DMA 31.7 ps, array read 30.5 ps** at SS; offsets 28.8 and 21.5 ps against 46.9 | **DMA 32.2 ps, array read 30.1 ps**, *run 15* | `make port-clocks` |
+| Register clock skew | 30 ps (plan) | **80.6 ps** (151 ps in run 11) | **68.1 ps**, *run 15* | sign-off `clocks`, `make port-clocks` |
+| Clock slew at TT | at most 60 ps | 29.5 ps | 30.6 ps, *run 15* | sign-off `clocks` |
+| Data slew | at most 0.32 ns | 0.296 ns (FF), none over | 0.314 ns, none over, *run 15* | sign-off `electrical` |
+| Half fill time (two lanes) | 512 cycles | 512 | 512 (INT4 tiles: 512) | bench, `test=workload` |
 | Array read latency | at most 4 cycles | 3 | 3 | bench, `test=latency` |
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
 | Block queued behind its own beat (finding S3) | not bounded | 41 | 42 | bench, `ingress_queued_latency_cycles` |
-| Block queued behind an earlier tile (finding L2) | not bounded | 38 (last block 69) | 39 (70) | extra bench `test=queued_tiles`, sign-off `coverage` |
-| Flags of a block that fails two checks (finding E2) | the first failing check's alone | **length_mismatch and run_overflow** | **same** | extra bench `test=check_order`, `make bench-check-order` |
+| Block queued behind an earlier tile (finding L2) | not bounded | 38 (last block 69) | 39 (70) | error and queued-tile bench, `test=queued_tiles` |
+| Flags of a block that fails two checks (finding E2) | the first failing check's alone | **length_mismatch and run_overflow** | **the same** | error and queued-tile bench, `make bench-check-order` |
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
-| Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | same outline and pins, judged by sign-off `frozen` | run 13, goal `die_area_um2` |
-| Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check, runs 13 and 15 |
-| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%** | floorplan check, runs 13 and 15 |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,181 um | 0 router violations, 528,376 um | sign-off `routing`, runs 14 and 15 |
-| Static IR drop | at most 3% per rail | 2.57% (18.0 mV) at 126.9 mW, an estimate with typical-only macros | 2.60% (18.2 mV) at 130.0 mW, an estimate | sign-off `ir`, runs 14 and 15 |
-| DRC and LVS | clean | pass (no marker beyond stock blocks') | pass | sign-off, runs 14 and 15 |
-| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | 4.35% routed (9.30% synthesized) | `make vt-mix`, runs 14 and 15 |
-| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,387 placed, 9,364 hold cells | 65,553 synthesized, 76,870 placed, 9,979 hold cells | sign-off `size`, runs 14 and 15 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 95% | sign-off, runs 14 and 15 |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | 99.76%, 99.66% | sign-off, runs 14 and 15 |
-| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift`, runs 14 and 15 |
+| Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | the same outline and pins, judged by sign-off `frozen` | goal `die_area_um2`, run 13 |
+| Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check |
+| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%**, *run 15* | floorplan check |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,165 um | 0 router violations, 528,376 um, *run 15* | sign-off `routing` |
+| Static IR drop | at most 3% per rail | 2.57% (17.96 mV) at 126.9 mW, an estimate with typical-only macros | 2.60% (18.2 mV) at 130.0 mW, an estimate, *run 15* | sign-off `ir` |
+| DRC and LVS | clean | pass (no marker beyond stock blocks') | pass, *run 15* | sign-off `drc`, `lvs` |
+| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | 4.35% routed (9.30% synthesized), *run 15* | `make vt-mix` |
+| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,391 placed, 9,368 hold cells | 65,553 synthesized, 76,870 placed, 9,979 hold cells, *run 15* | sign-off `size`, `placement` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 95%, *run 15* | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | 99.76%, 99.66%, *run 15* | sign-off `coverage` |
+| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16, *run 15* | `make scan-shift` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` at `f151ec4` (run 16: FAIL on `rebuilt` only, the LEF abstract committed from run 14) | SIGNOFF PASS on run 15's database; run 16's database FAIL (`lvs`, `parasitics`: three open nets, and `rebuilt`) | `signoff run` |
 
 ## Status
 
-Closed: two lanes (`LANES` = 2) set by the sizing rule, with write steering that picks each column's lane, a
-payload queue and start lead sized from `LANES`, and the bench passing at two, three and four lanes; RTL frozen
-again at `2a8291f`; the outline derived again from the two-lane scan netlist and held by a `die_area_um2` goal; the
-two-lane review (`doc/design_review.rst`, findings L1 to L7); the base revision's layout through the ECO stage,
-which is now on the path to GDS, with every sign-off check passing in run 14; the INT4 specification
-(Kisangani-WDS Specification, section 15), RTL, model and bench as patches in `eco/int4/`, whose bench and mutants
-pass; the final revision laid out in the base's outline with identical pins and judged SIGNOFF PASS (run 15); the
-hand-off targets of both revisions, with both revisions' LEF and pin tables committed.
+Closed: two lanes (`LANES` = 2) set by the sizing rule, with the bench passing at two, three and four lanes; RTL
+frozen at `2a8291f`; the outline derived from the two-lane scan netlist and held by a `die_area_um2` goal; the
+two-lane review (`doc/design_review.rst`, findings L1 to L7); both revisions built to GDS by one `make signoff` from
+a clean checkout, with their ECO stages on the path, hand-off views and the project's own checks (run 16); the base
+revision judged **SIGNOFF PASS** by `signoff run --release` at commit `f151ec4`, with the locked limits compared and
+its rebuilt LEF and pin table equal to the committed ones; the INT4 specification (Kisangani-WDS Specification,
+section 15), RTL, model and bench as patches in `eco/int4/`; the final revision in the base's outline with
+identical pins; the hand-off targets of both revisions; the error and queued-tile bench, which measures the waits
+behind an earlier tile (finding L2) and covers tiles with several bad blocks (finding E1).
 
-Open: the base revision's database of run 14 gives SIGNOFF PASS, but the block is **not signed off**: the layout
-has not been rebuilt by one `make signoff` from a clean checkout, and three of the project's own checks miss, all listed in `signoff/pending`: the corner's density (57.3% against 50%,
-because both extractors read the whole window ring and must stay beside it), the port registers' skew among
-themselves (DMA 33.3 ps, array read 30.5 ps, against the plan's 30 ps), and the error flags of a zero-run block
-that fails the length check, which also sets `run_overflow` (finding E2, in the frozen RTL of both revisions). The register skew is 81.5 ps against the
-plan's 30 ps, and hold repair still inserts 9,364 cells at a 20 ps margin, where the measured difference between
-the flow's estimate and the extracted figure is about 8 ps. The final revision gives SIGNOFF PASS
-on run 15's database, which was routed without its ECO stage. Neither revision has been rebuilt by `make signoff`
-from a clean checkout, so release 1.0 is not named. Finding S3 stays open.
+Open: the block is **not signed off**. Three of the project's own checks miss and are listed in `signoff/pending`: the corner's density (57.3% against 50%, because both extractors read the whole window ring and must stay beside it; three placements tried), the port registers' skew among themselves (DMA 31.7 ps and array read 30.5 ps at SS in run 16, against the plan's 30 ps, while their offsets from the mean arrival meet 46.9 ps), and the error flags of a zero-run block that fails the length check, which also sets `run_overflow` (finding E2, in the frozen RTL of both revisions). The register skew is 80.6 ps against the plan's 30 ps, and hold repair inserts 9,368 cells at a 20 ps margin, where the measured difference between the flow's estimate and the extracted figure is about 8 ps; a 10 ps margin is untried. The final revision is being built again from its ECO stage after run 16 found three open nets there. Finding S3 stays open. Release 1.0 is not named.
 
 ## Use
 
