@@ -7,7 +7,8 @@ Run 16: both revisions rebuilt by make signoff
 ############################################
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit
-3b96441 with an empty build folder. It started at 22:48. The base revision was judged at 01:49. Both revisions were built to GDS with their ECO stages, handed
+3b96441 with an empty build folder. It started at 22:48. The base revision was judged at 01:49, the final
+revision, after a repeated ECO stage (section 3), at 05:16. Both revisions were built to GDS with their ECO stages, handed
 off, judged by the sign-off command and checked by the project's own checks.
 The base revision's sign-off ran as a second job while the final revision
 was laid out. Placement, the tree and the global route ran at 8 threads,
@@ -191,10 +192,81 @@ clone, with f3b752f taken in (``make signoff-final``). Every earlier stage
 was kept: ``flow/eco.tcl`` was recorded as unchanged for the base, whose
 ECO takes the global route's path, which the change leaves as it was, and
 the final revision's ECO outputs were removed so that the stage ran again.
-The second make streamed the base's GDS again from the same DEF.
+The second make streamed the base's GDS again from the same DEF. The
+repair gave the figures above, every net got its guide, and the ECO's
+routing converged to 0 violations in 43 minutes. The hand-off views were
+written at 04:56. The make was stopped as the sign-off began, because the
+committed LEF abstract was from the first ECO and the development checkout
+compares the locked limits. The new abstract was committed (5709dbd),
+``make int4-src`` wrote the patched copy again with the error and
+queued-tile bench, and the final revision was judged there with
+``--record`` in 13 minutes at 12 jobs:
 
-4 Release run of the base
-=========================
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed
+   SIGNOFF PASS wds_int4: 30 passed; not applicable: antenna, levels, faults, record
+
+The following table gives the final revision's figures against run 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 15 (no ECO stage)
+     - Run 16
+   * - Setup at SS, func (TT, FF)
+     - +10.8 ps (+173, +256)
+     - +11.5 ps (+175.5, +257.3)
+   * - Hold, worst mode and corner
+     - +1.4 ps
+     - +11.8 ps (FF, every mode); SS +24.4, TT +16.5
+   * - Worst data slew
+     - 0.314 ns
+     - 0.298 ns (SS), none over
+   * - Register skew at SS (sign-off)
+     - 68.1 ps
+     - 69.8 ps
+   * - Port skew (sign-off, worst mode)
+     - 33.8 ps
+     - 34.6 ps (func at SS 32.7 ps)
+   * - Clock slew at TT
+     - 30.6 ps
+     - 30.6 ps
+   * - Static IR drop
+     - 2.60% (18.2 mV) at 130.0 mW
+     - 2.60% (18.17 mV) at 130.0 mW
+   * - Cells synthesized and placed
+     - 65,553 and 76,870
+     - 65,553 and 76,907
+   * - Hold cells, by name
+     - 9,979
+     - 9,988
+   * - Wire length
+     - 528,376 um
+     - 528,279 um
+   * - Mutants, coverage
+     - 93.3%, 95% in control; 99.76%, 99.66%
+     - the same, with the error and queued-tile bench counted
+
+``make int4-own-checks`` on the development checkout, where the
+port-register check now reads its pending row (605d4a6): SLVT 4.35% of
+76,907 cells (9.30% synthesized), all 16 chains shift, utilization 46.21%,
+and two listed misses:
+
+.. code-block:: text
+
+   port_clocks dma slow registers 261 insertion_mean_ps 319.4 offset_ps 32.7 limit_ps 46.9 skew_ps 32.2 budget_ps 30 fail
+   port_clocks dma fast registers 261 insertion_mean_ps 191.7 offset_ps 34.3 limit_ps 46.9 skew_ps 31.8 budget_ps 30 fail
+   port_clocks read slow registers 523 insertion_mean_ps 300.5 offset_ps 22.7 limit_ps 46.9 skew_ps 30.4 budget_ps 30 fail
+   port_clocks verdict open 3 (listed in signoff/pending)
+   OPEN  region_density     corner 57.6%, west_arm 35.8%, south_arm 33.3%, notch_corner 50.2%; limit 50.0% (listed in signoff/pending)
+
+4 Release runs
+==============
 
 ``signoff run signoff/wds.toml --release`` ran on the development checkout
 at f151ec4 (base LEF of this run and the recorded figures committed), where
@@ -207,9 +279,29 @@ the locked limits are compared, over run 16's build in 44 minutes:
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS wds: 30 passed; not applicable: frozen, antenna, levels, faults
 
+``signoff run signoff/wds_int4.toml --release`` ran on the same checkout at
+02774c5, after the final revision's figures were recorded, in 11 minutes at
+12 jobs:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 179 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wds_int4: 31 passed; not applicable: antenna, levels, faults
+
 5 Not done
 ==========
 
-The final revision's release run has not been made. The project's own
-checks keep three listed misses (region density, port-register skew, and
-the check order of finding E2), so the block is not signed off.
+The final revision's figures come from its repeated ECO stage in this
+run's build, not from a second clean ``make signoff`` at f3b752f, which
+would take about four hours. The clean make's own verdicts were FAIL on
+``rebuilt`` for the base (the committed abstract was run 14's) and, for the
+final revision, the three open nets; both verdicts of record come from the
+sign-off command on the development checkout. The project's own checks keep
+three listed misses (region density, port-register skew, and the check
+order of finding E2), so the block is not signed off by the project's own
+bar. The base's own checks ran with the port-register script of 3b96441,
+which fails on a listed miss, so that make target failed; the script now
+reads its pending row (605d4a6).

@@ -199,12 +199,12 @@ The following table lists the runs in order.
      - 9,979
    * - :doc:`16 <16_clean_rebuild>`
      - 2a8291f (frozen) and its final revision, flow 3b96441 with c885545 and f3b752f
-     - both revisions from a clean checkout by make signoff: detailed route, ECO, GDS, hand-off, full sign-off
-     - +5.2 (base)
+     - both revisions from a clean checkout by make signoff: detailed route, ECO (the final revision's twice), GDS, hand-off, full sign-off
+     - +5.2 (base), +11.5 (final)
      - 0
-     - +11.0 (base, FF, every mode)
+     - +11.0 (base), +11.8 (final), FF, every mode
      - 0
      - 0 beyond stock (drc)
-     - 9,510 (base, 72,391 cells)
-     - 80.6 (base)
-     - 9,368 (base)
+     - 9,510 (base, 72,391 cells); final 76,907 cells
+     - 80.6 (base), 69.8 (final)
+     - 9,368 (base), 9,988 (final)

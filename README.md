@@ -19,17 +19,17 @@ same pins.
 
 The figures come from run 16 (`runs/16_clean_rebuild.rst`), one `make signoff` in a fresh clone with an empty
 build folder, started at commit `3b96441` with the ECO change of `c885545` taken in before either ECO stage ran.
-The base revision's figures are run 16's. In run 16 the final revision's ECO stage left three nets open (sign-off `lvs` and `parasitics` failed), the flow was mended (`f3b752f`) and the final revision is being built again from its ECO stage; until that run is judged, its column gives run 15's figures (routed without an ECO stage, `runs/15_final_revision.rst`), marked *run 15*.
+In that run the final revision's ECO stage left three nets without a global route, so they were not routed (sign-off `lvs` and `parasitics`). The flow was mended (`f3b752f`), and the final revision was built again from its ECO stage in the same build. Both revisions were then judged on the development checkout, with the locked limits compared: SIGNOFF PASS for `wds` at `f151ec4` with `--release`, and for `wds_int4` at `02774c5` with `--record`, then with `--release` at `02774c5`.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +188.5 ps, FF +267.1 ps) | +10.8 ps (TT +173 ps, FF +256 ps), *run 15* | sign-off `slack` |
-| Hold in func, shift and capture, SS to FF | no violation | +11.0 ps at the worst (FF, every mode); SS +30.5 ps, TT +20.1 ps | +1.4 ps at the worst; func at FF +7.2 ps, *run 15* | sign-off `slack` |
-| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 39.2 ps (func at SS 28.8 ps) | pass; port skew 33.8 ps, *run 15* | sign-off `clocks` |
-| Port registers, skew among themselves | 30 ps (plan) | **DMA 31.7 ps, array read 30.5 ps** at SS; offsets 28.8 and 21.5 ps against 46.9 | **DMA 32.2 ps, array read 30.1 ps**, *run 15* | `make port-clocks` |
-| Register clock skew | 30 ps (plan) | **80.6 ps** (151 ps in run 11) | **68.1 ps**, *run 15* | sign-off `clocks`, `make port-clocks` |
-| Clock slew at TT | at most 60 ps | 29.5 ps | 30.6 ps, *run 15* | sign-off `clocks` |
-| Data slew | at most 0.32 ns | 0.296 ns (FF), none over | 0.314 ns, none over, *run 15* | sign-off `electrical` |
+| core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +188.5 ps, FF +267.1 ps) | +11.5 ps (TT +175.5 ps, FF +257.3 ps) | sign-off `slack` |
+| Hold in func, shift and capture, SS to FF | no violation | +11.0 ps at the worst (FF, every mode); SS +30.5 ps, TT +20.1 ps | +11.8 ps at the worst (FF, every mode); SS +24.4 ps, TT +16.5 ps | sign-off `slack` |
+| Port budgets (DMA 470 ps, array and handshakes 375 ps, control 2.2 ns) | met from the mean clock arrival | pass; port skew 39.2 ps (func at SS 28.8 ps) | pass; port skew 34.6 ps (func at SS 32.7 ps) | sign-off `clocks` |
+| Port registers, skew among themselves | 30 ps (plan) | **DMA 31.7 ps, array read 30.5 ps** at SS; offsets 28.8 and 21.5 ps against 46.9 | **DMA 32.2 ps, array read 30.4 ps** at SS, DMA 31.8 ps at FF; offsets 32.7 and 22.7 ps | `make port-clocks` |
+| Register clock skew | 30 ps (plan) | **80.6 ps** (151 ps in run 11) | **69.8 ps** | sign-off `clocks`, `make port-clocks` |
+| Clock slew at TT | at most 60 ps | 29.5 ps | 30.6 ps | sign-off `clocks` |
+| Data slew | at most 0.32 ns | 0.296 ns (FF), none over | 0.298 ns (SS), none over | sign-off `electrical` |
 | Half fill time (two lanes) | 512 cycles | 512 | 512 (INT4 tiles: 512) | bench, `test=workload` |
 | Array read latency | at most 4 cycles | 3 | 3 | bench, `test=latency` |
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
@@ -39,16 +39,16 @@ The base revision's figures are run 16's. In run 16 the final revision's ECO sta
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
 | Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | the same outline and pins, judged by sign-off `frozen` | goal `die_area_um2`, run 13 |
 | Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check |
-| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%**, *run 15* | floorplan check |
-| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,165 um | 0 router violations, 528,376 um, *run 15* | sign-off `routing` |
-| Static IR drop | at most 3% per rail | 2.57% (17.96 mV) at 126.9 mW, an estimate with typical-only macros | 2.60% (18.2 mV) at 130.0 mW, an estimate, *run 15* | sign-off `ir` |
-| DRC and LVS | clean | pass (no marker beyond stock blocks') | pass, *run 15* | sign-off `drc`, `lvs` |
-| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | 4.35% routed (9.30% synthesized), *run 15* | `make vt-mix` |
-| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,391 placed, 9,368 hold cells | 65,553 synthesized, 76,870 placed, 9,979 hold cells, *run 15* | sign-off `size`, `placement` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 95%, *run 15* | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | 99.76%, 99.66%, *run 15* | sign-off `coverage` |
-| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16, *run 15* | `make scan-shift` |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` at `f151ec4` (run 16: FAIL on `rebuilt` only, the LEF abstract committed from run 14) | SIGNOFF PASS on run 15's database; run 16's database FAIL (`lvs`, `parasitics`: three open nets, and `rebuilt`) | `signoff run` |
+| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%, notch corner 50.2%** | floorplan check |
+| Signal layers | M1 to M7 | M2 to M7, 0 router violations, 492,165 um | M2 to M7, 0 router violations, 528,279 um | sign-off `routing` |
+| Static IR drop | at most 3% per rail | 2.57% (17.96 mV) at 126.9 mW, an estimate with typical-only macros | 2.60% (18.17 mV) at 130.0 mW, an estimate | sign-off `ir` |
+| DRC and LVS | clean | pass (no marker beyond stock blocks') | pass | sign-off `drc`, `lvs` |
+| SLVT share | at most 35% of cells | 4.44% routed (9.42% synthesized) | 4.35% routed (9.30% synthesized) | `make vt-mix` |
+| Cells | about 49,000 planned, ceiling 98,000 | 61,487 synthesized, 72,391 placed, 9,368 hold cells | 65,553 synthesized, 76,907 placed, 9,988 hold cells | sign-off `size`, `placement` |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 95% | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | 99.76% of lines, 99.66% of branches | sign-off `coverage` |
+| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` at `f151ec4` (the clean make's own verdict: FAIL on `rebuilt` only, since the LEF abstract committed was run 14's) | **SIGNOFF PASS** with `--release` at `02774c5` (after its repeated ECO stage; frozen outline and pins pass) | `signoff run` |
 
 ## Status
 
@@ -59,10 +59,17 @@ a clean checkout, with their ECO stages on the path, hand-off views and the proj
 revision judged **SIGNOFF PASS** by `signoff run --release` at commit `f151ec4`, with the locked limits compared and
 its rebuilt LEF and pin table equal to the committed ones; the INT4 specification (Kisangani-WDS Specification,
 section 15), RTL, model and bench as patches in `eco/int4/`; the final revision in the base's outline with
-identical pins; the hand-off targets of both revisions; the error and queued-tile bench, which measures the waits
+identical pins, judged **SIGNOFF PASS** after its repeated ECO stage and by `signoff run --release` at `02774c5`; the hand-off targets of both
+revisions; the error and queued-tile bench, which measures the waits
 behind an earlier tile (finding L2) and covers tiles with several bad blocks (finding E1).
 
-Open: the block is **not signed off**. Three of the project's own checks miss and are listed in `signoff/pending`: the corner's density (57.3% against 50%, because both extractors read the whole window ring and must stay beside it; three placements tried), the port registers' skew among themselves (DMA 31.7 ps and array read 30.5 ps at SS in run 16, against the plan's 30 ps, while their offsets from the mean arrival meet 46.9 ps), and the error flags of a zero-run block that fails the length check, which also sets `run_overflow` (finding E2, in the frozen RTL of both revisions). The register skew is 80.6 ps against the plan's 30 ps, and hold repair inserts 9,368 cells at a 20 ps margin, where the measured difference between the flow's estimate and the extracted figure is about 8 ps; a 10 ps margin is untried. The final revision is being built again from its ECO stage after run 16 found three open nets there. Finding S3 stays open. Release 1.0 is not named.
+Open: the sign-off command passes both revisions, but three of the project's own checks miss, all listed in `signoff/pending`, so the block is **not signed off** by the project's own bar: the corner's density (57.3% base, 57.6% final against 50%, because both extractors read the whole window ring and must stay beside it; three placements tried), the port registers' skew among themselves (DMA 31.7 ps and array read 30.5 ps at SS in the base, 32.2 and 30.4 ps in the final revision, against the plan's 30 ps, while their offsets from the mean arrival meet 46.9 ps), and the error flags of a zero-run block that fails the length check, which also sets `run_overflow` (finding E2, in the frozen RTL of both revisions). The register skew is 80.6 ps (base) and 69.8 ps (final) against the plan's 30 ps, and hold repair inserts about 9,400 cells at a 20 ps margin, where the measured difference between the flow's estimate and the extracted figure is about 8 ps; a 10 ps margin is untried. The final revision's figures come from a repeated ECO stage in run 16's build, not from a second clean `make signoff`. Finding S3 stays open.
+
+Release 1.0 (tag `v1.0`) is the commit that records both release runs. The final revision was judged at `02774c5`,
+which differs from the tag only in the README and the run records. The base was judged at `f151ec4`, after which
+only the final revision's files, the ECO stage's placement path (which the base does not take), the pending rows, the
+project's own port-register script and the records changed.
+The release is handed over with the three listed misses above as known deviations.
 
 ## Use
 
