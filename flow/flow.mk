@@ -38,7 +38,7 @@ ORFS      = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 ORFS_LATE = $(ORFS_BASE) DONT_USE_CELLS="$(strip $(FLOW_DONT_USE_LATE))"
 
 .PHONY: int4-src flow-synth flow-floorplan flow-place flow-global-place flow-cts flow-global-route flow-route flow-eco flow-final \
-	flow-check flow-timing flow-image flow-picture flow-handoff flow-handoff-update flow-clean
+	flow-check flow-timing flow-hold-histogram flow-image flow-picture flow-handoff flow-handoff-update flow-clean
 
 # ------------------------------------------------------------------------------
 # Floorplan scripts
@@ -149,6 +149,11 @@ flow-timing: flow-global-place
 FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeram_256x128.lef fakeregfile_128x64.lef)
+
+# Hold cells and the FF hold slack histogram on the global route's estimate.
+flow-hold-histogram: flow-global-route
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/hold_histogram.tcl RUN_LOG_NAME_STEM=5_1_hold_histogram \
+		WDS_TIMING_ODB=$(FLOW_ODB)/5_1_grt.odb
 
 flow-image: flow-place
 	echo "read_db $(FLOW_ODB)/3_place.odb; write_def $(FLOW_BUILD)/placed.def" \

@@ -208,3 +208,14 @@ The following table lists the runs in order.
      - 9,510 (base, 72,391 cells); final 76,907 cells
      - 80.6 (base), 69.8 (final)
      - 9,368 (base), 9,988 (final)
+   * - :doc:`18 <18_hold_margin>`
+     - 2a8291f (frozen), flow 44292cb with a hold margin of 10 ps
+     - clock tree and global route from run 16's placement (an experiment)
+     - +6.4 (global route, before its repair)
+     - --
+     - +9.4 (estimate, after repair at 10 ps)
+     - 0
+     - --
+     - 69,352 cells at the global route
+     - --
+     - 6,348 (9,366 in run 16 at the same stage)
