@@ -210,7 +210,7 @@ The following table lists the runs in order.
      - 9,368 (base), 9,988 (final)
    * - :doc:`18 <18_hold_margin>`
      - 2a8291f (frozen), flow 44292cb with a hold margin of 10 ps
-     - clock tree and global route from run 16's placement (an experiment)
+     - clock tree and global route from run 16's placement, at 6 threads (an experiment)
      - +6.4 (global route, before its repair)
      - --
      - +9.4 (estimate, after repair at 10 ps)
@@ -219,3 +219,14 @@ The following table lists the runs in order.
      - 69,352 cells at the global route
      - --
      - 6,348 (9,366 in run 16 at the same stage)
+   * - :doc:`19 <19_port_register_clocks>`
+     - 2a8291f (frozen), flow 44292cb with the patch of run 19
+     - clock tree and global route from run 16's placement, at 3 threads (an experiment)
+     - +25.0 (global route)
+     - --
+     - +19.8 (estimate)
+     - 0
+     - --
+     - --
+     - 94.2 (global route; run 16 94.2 there)
+     - 9,378 (9,366 in run 16 at the same stage)
