@@ -208,6 +208,17 @@ The following table lists the runs in order.
      - 9,510 (base, 72,391 cells); final 76,907 cells
      - 80.6 (base), 69.8 (final)
      - 9,368 (base), 9,988 (final)
+   * - :doc:`17 <17_release_rebuild>`
+     - 2a8291f (frozen) and its final revision, release 1.0 (44292cb)
+     - both revisions from a clean checkout by one unattended make signoff: detailed route, ECO, GDS, hand-off, full sign-off, then release runs
+     - +5.2 (base), +11.5 (final)
+     - 0
+     - +11.0 (base), +11.8 (final), FF, every mode
+     - 0
+     - 0 beyond stock (drc)
+     - 9,510 (base, 72,391 cells); final 76,907 cells
+     - 80.6 (base), 69.8 (final)
+     - 9,368 (base), 9,988 (final)
    * - :doc:`18 <18_hold_margin>`
      - 2a8291f (frozen), flow 44292cb with a hold margin of 10 ps
      - clock tree and global route from run 16's placement, at 6 threads (an experiment)

@@ -9,7 +9,7 @@ array's sequencer.
 
 <img src="runs/final_routed.png" alt="Routed final revision" width="480">
 
-*The final revision as routed in run 16 (`scripts/layout_picture.py` on its GDS).*
+*The final revision as routed in run 17 (`scripts/layout_picture.py` on its GDS).*
 
 There are two revisions: the base revision, whose RTL is frozen at commit `2a8291f`, and the final revision, which
 adds the INT4 block mode as a patch set in `eco/int4/` on a copy of the frozen RTL, in the same outline with the
@@ -17,9 +17,11 @@ same pins.
 
 ## Targets and results
 
-The figures come from run 16 (`runs/16_clean_rebuild.rst`), one `make signoff` in a fresh clone with an empty
-build folder, started at commit `3b96441` with the ECO change of `c885545` taken in before either ECO stage ran.
-In that run the final revision's ECO stage left three nets without a global route, so they were not routed (sign-off `lvs` and `parasitics`). The flow was mended (`f3b752f`), and the final revision was built again from its ECO stage in the same build. Both revisions were then judged on the development checkout, with the locked limits compared: SIGNOFF PASS for `wds` at `f151ec4` with `--release`, and for `wds_int4` at `02774c5` with `--record`, then with `--release` at `02774c5`.
+The figures come from run 17 (`runs/17_release_rebuild.rst`): one unattended `make signoff` in a fresh clone of
+commit `44292cb` (release 1.0, tag `v1.0`) with an empty build folder, which built both revisions to GDS with their
+ECO stages, handed them off and judged them with the locked limits compared. Both verdicts were SIGNOFF PASS, and
+`signoff run --release` on each, in the same clone at `44292cb`, passed too. Every figure equals that of run 16,
+which first built this release.
 
 | Target | Specification | Base revision | Final revision | Source |
 |---|---|---|---|---|
@@ -48,28 +50,44 @@ In that run the final revision's ECO stage left three nets without a global rout
 | Mutants | 85% of 30, 70% of 20 in control | 93.3%, 100% | 93.3%, 95% | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.74% of lines, 99.65% of branches | 99.76% of lines, 99.66% of branches | sign-off `coverage` |
 | Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` at `f151ec4` (the clean make's own verdict: FAIL on `rebuilt` only, since the LEF abstract committed was run 14's) | **SIGNOFF PASS** with `--release` at `02774c5` (after its repeated ECO stage; frozen outline and pins pass) | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` (frozen outline and pins pass) | `signoff run` |
 
 ## Status
 
 Closed: two lanes (`LANES` = 2) set by the sizing rule, with the bench passing at two, three and four lanes; RTL
 frozen at `2a8291f`; the outline derived from the two-lane scan netlist and held by a `die_area_um2` goal; the
-two-lane review (`doc/design_review.rst`, findings L1 to L7); both revisions built to GDS by one `make signoff` from
-a clean checkout, with their ECO stages on the path, hand-off views and the project's own checks (run 16); the base
-revision judged **SIGNOFF PASS** by `signoff run --release` at commit `f151ec4`, with the locked limits compared and
-its rebuilt LEF and pin table equal to the committed ones; the INT4 specification (Kisangani-WDS Specification,
-section 15), RTL, model and bench as patches in `eco/int4/`; the final revision in the base's outline with
-identical pins, judged **SIGNOFF PASS** after its repeated ECO stage and by `signoff run --release` at `02774c5`; the hand-off targets of both
-revisions; the error and queued-tile bench, which measures the waits
-behind an earlier tile (finding L2) and covers tiles with several bad blocks (finding E1).
+two-lane review (`doc/design_review.rst`, findings L1 to L7); the INT4 specification (Kisangani-WDS Specification,
+section 15), RTL, model and bench as patches in `eco/int4/`; the error and queued-tile bench, which measures the waits
+behind an earlier tile (finding L2) and covers tiles with several bad blocks (finding E1); and release 1.0. One
+`make signoff` from a clean checkout of `44292cb` (run 17) built both revisions to GDS with their ECO stages on the
+path, wrote the hand-off views of both, whose abstracts and pin tables equal the committed ones, and gave **SIGNOFF
+PASS** for `wds` and `wds_int4` in `func`, `shift` and `capture`, the final revision in the base's outline with
+identical pins. `signoff run --release` then passed both revisions at that commit.
 
-Open: the sign-off command passes both revisions, but three of the project's own checks miss, all listed in `signoff/pending`, so the block is **not signed off** by the project's own bar: the corner's density (57.3% base, 57.6% final against 50%, because both extractors read the whole window ring and must stay beside it; three placements tried), the port registers' skew among themselves (DMA 31.7 ps and array read 30.5 ps at SS in the base, 32.2 and 30.4 ps in the final revision, against the plan's 30 ps, while their offsets from the mean arrival meet 46.9 ps), and the error flags of a zero-run block that fails the length check, which also sets `run_overflow` (finding E2, in the frozen RTL of both revisions). The register skew is 80.6 ps (base) and 69.8 ps (final) against the plan's 30 ps, and hold repair inserts about 9,400 cells at a 20 ps margin, where the measured difference between the flow's estimate and the extracted figure is about 8 ps; a 10 ps margin is untried. The final revision's figures come from a repeated ECO stage in run 16's build, not from a second clean `make signoff`. Finding S3 stays open.
+Open: the sign-off command passes both revisions, but three of the project's own checks miss, all listed in
+`signoff/pending`, so the block is **not signed off** by the project's own bar:
 
-Release 1.0 (tag `v1.0`) is the commit that records both release runs. The final revision was judged at `02774c5`,
-which differs from the tag only in the README and the run records. The base was judged at `f151ec4`, after which
-only the final revision's files, the ECO stage's placement path (which the base does not take), the pending rows, the
-project's own port-register script and the records changed.
-The release is handed over with the three listed misses above as known deviations.
+- The corner's density is 57.3% (base) and 57.6% (final) against 50%, because both extractors read the whole window
+  ring and must stay beside it. Three placements were tried.
+- The port registers spread among themselves more than the plan's 30 ps: DMA 31.7 ps and array read 30.5 ps at SS in
+  the base, 32.2 and 30.4 ps in the final revision. Their offsets from the mean arrival meet 46.9 ps. Run 19 found the
+  cause (overloaded branch buffers above the DMA registers, and read columns with one buffer level fewer) and a change
+  in the tree stage that gave 19.5 and 17.1 ps at the global route. It is kept as a patch, not yet routed and not in
+  the flow.
+- A zero-run block that fails the length check also sets `run_overflow` (finding E2, in the frozen RTL of both
+  revisions).
+
+The register skew is 80.6 ps (base) and 69.8 ps (final) against the plan's 30 ps. Hold repair inserts about 9,400
+cells at a 20 ps margin, where the global route's estimate reads about 8 ps better than extraction. Run 18 showed that
+a 10 ps margin saves about 3,000 cells at the global route, but would leave about 2,700 endpoints to the ECO stage
+unless its own margin falls from 10 ps to about 2 ps as well; neither change is in the flow. Finding S3 stays open.
+Every layout change also changes the LEF abstract, which holds the routed obstructions, so it must be committed from
+a first build before a clean `make signoff` can pass `rebuilt`.
+
+Release 1.0 (tag `v1.0`) is commit `44292cb`. Run 17 built and judged exactly that commit; later commits add only run
+records, the reasons in `signoff/pending`, a report script with its make target (`make flow-hold-histogram`), run 19's
+patch and this README. The release is handed over with the three listed
+misses above as known deviations.
 
 ## Use
 
@@ -86,6 +104,7 @@ The project needs the sign-off command `signoff` installed on the machine, OpenR
 | `make bench-int4` | the final revision's bench, `signoff run signoff/wds_int4.toml --only lock,design,bench` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement in `build/flow/` |
 | `make flow-check` | the floorplan and scan check on the placed database |
+| `make flow-hold-histogram` | hold cells and the FF hold slack histogram on the global route's estimate |
 | `make vectors` | writes the bench's vectors in `tests/cases/` from the reference model |
 | `make flow-final` | the flow to GDS: clock tree, global and detailed routing, final report and GDS |
 | `make flow-eco` | the ECO stage on the routed database: repair on extracted parasitics, then routing again; where a stored global route misses a pin (RSZ-0074), the repair runs again from the placement's estimate |
