@@ -9,7 +9,7 @@ SIGNOFF_INT4 = signoff run signoff/wds_int4.toml
 JOBS    ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all vectors model-test bench bench-lanes bench-int4 bench-check-order mutants coverage ci test early own-checks int4-own-checks signoff signoff-base signoff-final handoff handoff-int4 \
+.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks int4-own-checks signoff signoff-base signoff-final handoff handoff-int4 \
 	handoff-update-base handoff-update-int4 clean
 
 all: flow-final
@@ -45,15 +45,6 @@ bench-lanes:
 bench-int4: int4-src
 	$(SIGNOFF_INT4) --only lock,design,bench --out build/signoff/int4-bench
 
-# The extra bench's check_order run fails in both revisions and is listed in
-# signoff/pending. The target passes while each run fails as that row quotes,
-# and fails once a run passes or fails in another way.
-bench-check-order: int4-src
-	$(PYTHON) scripts/listed_miss/listed_miss.py --key check_order --top wds_queue_error_tb --plusargs +test=check_order \
-		--revision base design.json tb/wds_queue_error_tb.sv tests/cases/ \
-		--revision final eco/int4/design.json $(INT4_SRC)/tb/wds_queue_error_tb.sv $(INT4_SRC)/tests/cases/ \
-		--out build/listed_miss/check_order
-
 mutants:
 	$(SIGNOFF) --only mutants -j $(JOBS) --out build/signoff/mutants
 
@@ -67,7 +58,7 @@ coverage:
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_ODB)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-ci: model-test bench bench-lanes bench-int4 bench-check-order xcheck mutants coverage flow-check early
+ci: model-test bench bench-lanes bench-int4 xcheck mutants coverage flow-check early
 
 # ------------------------------------------------------------------------------
 # Sign-off

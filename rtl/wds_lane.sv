@@ -201,7 +201,10 @@ module wds_lane #(
       err_event    <= '0;
     end else begin
       select_valid <= extract_valid;
-      err_event    <= {4'b0000, select_valid & ~select_zero & run_overflow, extract_valid & ~extract_zero & length_error, 1'b0};
+      // A block that failed its code or length check raises no run overflow,
+      // because only the first failing check of a block sets its flag.
+      err_event    <= {4'b0000, select_valid & ~select_zero & ~select_bad & run_overflow,
+                       extract_valid & ~extract_zero & length_error, 1'b0};
     end
   end
 

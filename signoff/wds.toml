@@ -14,12 +14,12 @@ gds   = "build/flow/results/asap7/wds/base/6_final.gds"
 # Benches
 # ------------------------------------------------------------------------------
 
-# Tiles with several bad blocks, and tiles queued behind an earlier tile. The
-# bench's check_order run fails and is listed in signoff/pending instead.
+# Tiles with several bad blocks, blocks that fail two checks, and tiles queued
+# behind an earlier tile
 [[extra_bench]]
 top      = "wds_queue_error_tb"
 files    = ["tb/wds_queue_error_tb.sv"]
-plusargs = ["+test=bad_blocks", "+test=bad_blocks +seed=2", "+test=queued_tiles"]
+plusargs = ["+test=bad_blocks", "+test=bad_blocks +seed=2", "+test=check_order", "+test=queued_tiles"]
 
 # ------------------------------------------------------------------------------
 # Modes

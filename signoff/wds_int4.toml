@@ -21,13 +21,13 @@ reason = "the final revision keeps the base revision's outline and every pin"
 # Benches
 # ------------------------------------------------------------------------------
 
-# Tiles with several bad blocks, and tiles queued behind an earlier tile. The
-# bench's check_order run fails and is listed in signoff/pending instead.
+# Tiles with several bad blocks, blocks that fail two checks, and tiles queued
+# behind an earlier tile
 [[extra_bench]]
 top      = "wds_queue_error_tb"
 files    = ["build/int4/src/tb/wds_queue_error_tb.sv"]
 plusargs = ["+test=bad_blocks +cases=build/int4/src/tests/cases/", "+test=bad_blocks +seed=2 +cases=build/int4/src/tests/cases/",
-            "+test=queued_tiles +cases=build/int4/src/tests/cases/"]
+            "+test=check_order +cases=build/int4/src/tests/cases/", "+test=queued_tiles +cases=build/int4/src/tests/cases/"]
 
 # ------------------------------------------------------------------------------
 # Modes
