@@ -107,9 +107,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
 export PRE_CTS_TCL            = $(WDS_FLOW)/hooks/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(WDS_FLOW)/hooks/post_cts.tcl
-# Routed parasitics left setup 15 ps and hold 13 ps worse than the global
-# route's estimate (runs 07 to 09), so repair aims past zero by more than that.
-export HOLD_SLACK_MARGIN      = 20
+# Routed parasitics left setup 15 ps worse than the global route's estimate
+# (runs 07 to 09), so repair aims past zero by more than that. Hold at FF read
+# 8 ps better on the estimate than after extraction in runs 17 and 18, and the
+# ECO repairs hold on extracted parasitics, so 10 ps serves here. The 20 ps
+# of runs 11 to 17 cost about 3,100 more hold cells (run 18).
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 25
 
 # ------------------------------------------------------------------------------

@@ -127,7 +127,9 @@ foreach inst [$block getInsts] {
 
 # Hold repair keeps setup: with -allow_setup_violations, run 12 put a delay
 # cell on core_rst_n and broke its 937 ps bound to the palette clock gate.
-repair_timing -hold -hold_margin 10
+# Its worst hold read 0.4 ps better than sign-off's in run 17, so half the
+# flow's margin is ample.
+repair_timing -hold -hold_margin 5
 eco_report hold
 
 # ------------------------------------------------------------------------------

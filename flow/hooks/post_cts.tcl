@@ -75,6 +75,10 @@ dict for {key pin_names} $macro_pins {
   puts "post_cts: $inst_name/[join $pin_names /] on clkbuf_macro_$count, fed as [$best getName], [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um away"
   incr count
 }
+
+# Branch buffers that drive more leaf buffers than the tree builder allows
+# are split (see there).
+source $::env(WDS_FLOW_DIR)/clock_branches.tcl
 global_connect
 detailed_placement
 
@@ -83,6 +87,9 @@ detailed_placement
 set ::clock_tree_built 1
 source $::env(WDS_SDC_FILE)
 estimate_parasitics -placement
+
+# Clock gates above port registers that lie early are trimmed (see there).
+source $::env(WDS_FLOW_DIR)/clock_trim.tcl
 
 repair_timing_helper
 detailed_placement
