@@ -18,7 +18,8 @@ and S2, was checked later against the pipeline and reset design, and fixed
 in the same way. S3 was found by reasoning on the design as built and is
 open. E1 was found by a probe of the bench, and E2 by the error and
 queued-tile bench (``wds_queue_error_tb``), written from the specification
-after the RTL freeze. The two-lane plan was reviewed again (section 2.2).
+after the RTL freeze. E2 was fixed in the RTL after that freeze, which was
+declared again at the fix. The two-lane plan was reviewed again (section 2.2).
 
 A blocker stops a target from being met at all. A major fault breaks a
 target or a function in a case that will occur. A minor fault costs margin
@@ -200,13 +201,14 @@ following table.
        bits, which can set ``run_overflow`` in the same way. The zeros are
        right.
      - Minor
-     - Open, listed. RTL frozen. The interface keeps the check order as the
-       requirement and states the deviation.
-     - ``test=check_order`` of the error and queued-tile bench, which fails
-       in both revisions on its first such tile. ``make bench-check-order``
-       holds each run to its row in the pending list. A probe of the bench
-       that went on past the first failure found 3 of the run's 7 malformed
-       tiles affected.
+     - Fixed at commit 2fc4678, which freezes the RTL again. The lane masks
+       the run overflow event with the block's own bad flag, which holds its
+       code and length failures.
+     - ``test=check_order`` of the error and queued-tile bench, which failed
+       in both revisions on its first such tile (3 of the run's 7 malformed
+       tiles were affected) and passes in both since the fix. It is one of
+       the sign-off benches of both revisions, so the coverage and mutant
+       checks run it as well.
 
 2.2 Two-lane review
 -------------------

@@ -645,13 +645,7 @@ table. The bit is the ERROR bit that the event sets.
 
 A beat must start a tile when it is the first beat after a core reset or the
 first after a ``dma_eot`` beat. A block's checks are made in the order code,
-length, run overflow, and only the first that fails sets its flag. The built
-block departs from this rule in one case. A zero-run block that fails the
-length check also sets ``run_overflow`` when its pairs, read as its count
-gives them, reach beyond weight 15. A block stated shorter than its count
-gives has those pairs read from the next block's bits. This is a known
-deviation of the frozen RTL, listed in Kisangani-WDS Design Review (finding
-E2). The block and the rest of its tile are still written as zeros.
+length, run overflow, and only the first that fails sets its flag.
 
 The blocks after the first bad block of a tile are written as zeros. The
 first bad block always sets its flag, and every later bad block of the tile

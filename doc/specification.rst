@@ -611,9 +611,12 @@ synthesis at two lanes.
      - 8,147 / (31,095.0 - 12,359.4), run 13
 
 The outline of the four-lane netlist (runs 05 to 12) was 284.256 x 189.540 um
-with a notch of 115.236 x 90.180 um. The RTL of the base revision is frozen
+with a notch of 115.236 x 90.180 um. The RTL of the base revision was frozen
 at commit 2a8291f, the first at two lanes, because the sizing rule of
 section 13 set the lane count again after the four-lane freeze at e881f99.
+It is frozen again at commit 2fc4678, which fixes finding E2 of the design
+review (a block that fails its length check also raised ``run_overflow``)
+and changes nothing else.
 The outline above is fixed for both revisions from that freeze on, and the
 sign-off configuration holds the die area to its bounding box with a goal
 on ``die_area_um2`` of at most 42,866 um2. After the final drop the same outline is planned to hold about 47%.

@@ -37,7 +37,7 @@ which first built this release.
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
 | Block queued behind its own beat (finding S3) | not bounded | 41 | 42 | bench, `ingress_queued_latency_cycles` |
 | Block queued behind an earlier tile (finding L2) | not bounded | 38 (last block 69) | 39 (70) | error and queued-tile bench, `test=queued_tiles` |
-| Flags of a block that fails two checks (finding E2) | the first failing check's alone | **length_mismatch and run_overflow** | **the same** | error and queued-tile bench, `make bench-check-order` |
+| Flags of a block that fails two checks (finding E2) | the first failing check's alone | length_mismatch alone (fixed at `2fc4678`) | the same | error and queued-tile bench, `test=check_order` |
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
 | Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | the same outline and pins, judged by sign-off `frozen` | goal `die_area_um2`, run 13 |
 | Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check |
@@ -96,10 +96,9 @@ The project needs the sign-off command `signoff` installed on the machine, OpenR
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that `.ci/run` calls: model self-test, bench, bench at 3 and 4 lanes, final revision's bench, the listed check-order miss, four-state check, mutants, coverage, flow to placement, floorplan check, early sign-off |
+| `make ci` | the test command that `.ci/run` calls: model self-test, bench, bench at 3 and 4 lanes, final revision's bench, four-state check, mutants, coverage, flow to placement, floorplan check, early sign-off |
 | `make bench` | `signoff run signoff/wds.toml --only lock,design,bench` |
 | `make bench-lanes` | the bench on the RTL at 3 and 4 lanes |
-| `make bench-check-order` | the extra bench's `test=check_order` on both revisions, which passes while each run fails as its row in `signoff/pending` quotes |
 | `make int4-src` | applies the patches of `eco/int4/` to a copy of the RTL, model and bench in `build/int4/src/` |
 | `make bench-int4` | the final revision's bench, `signoff run signoff/wds_int4.toml --only lock,design,bench` |
 | `make flow-place` | synthesis, scan swap, floorplan, power grid and placement in `build/flow/` |
