@@ -11,7 +11,9 @@
 # clock gate above port registers whose group lies early gets its first
 # buffer downsized, one drive step at a time, while that brings the group's
 # mean clock arrival at SS nearer the mean of all core_clk registers. Groups
-# that lie late are left as built. Sourced after the tree is timed with the
+# that lie late are left as built. Every smaller size is timed and the best
+# kept, because a smaller buffer loads the gate less and can arrive earlier
+# (BUFx10 against BUFx12 in run 20). Sourced after the tree is timed with the
 # placement estimate.
 
 namespace eval ::wds_clock_trim {
@@ -125,9 +127,10 @@ proc ::wds_clock_trim::run {} {
       foreach size [lrange $sizes [expr {$index + 1}] end] {
         resize $first $size
         set error [expr {abs([mean $registers] - $target)}]
-        if {$error >= $best_error} break
-        set best $size
-        set best_error $error
+        if {$error < $best_error} {
+          set best $size
+          set best_error $error
+        }
       }
       resize $first $best
     }

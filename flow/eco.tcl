@@ -128,8 +128,10 @@ foreach inst [$block getInsts] {
 # Hold repair keeps setup: with -allow_setup_violations, run 12 put a delay
 # cell on core_rst_n and broke its 937 ps bound to the palette clock gate.
 # Its worst hold read 0.4 ps better than sign-off's in run 17, so half the
-# flow's margin is ample.
-repair_timing -hold -hold_margin 5
+# flow's margin is ample. Setup on the nets that it changes reads up to
+# 11 ps better here than after routing: in run 20 a delay cell on cfg_rst_n
+# left 1.1 ps here and -9.5 ps at sign-off, so hold repair keeps 15 ps.
+repair_timing -hold -hold_margin 5 -setup_margin 15
 eco_report hold
 
 # ------------------------------------------------------------------------------

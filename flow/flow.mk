@@ -66,7 +66,8 @@ endif
 
 # ORFS does not follow the hook scripts, so a stage whose hooks are newer than
 # its database is removed, and make builds it and what follows again.
-FLOW_CTS_HOOKS   = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/clock_split.tcl
+FLOW_CTS_HOOKS   = flow/hooks/pre_cts.tcl flow/hooks/post_cts.tcl flow/clock_split.tcl flow/clock_branches.tcl \
+	flow/clock_trim.tcl
 FLOW_ROUTE_HOOKS = flow/hooks/pre_global_route.tcl flow/hooks/post_global_route.tcl
 FLOW_FINAL_HOOKS = flow/hooks/pre_final_report.tcl
 

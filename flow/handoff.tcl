@@ -10,15 +10,100 @@ read_db $::env(WDS_HANDOFF_ODB)
 # Abstract
 # ------------------------------------------------------------------------------
 
-# The abstract is committed, so it opens with a note of its generator.
+# The tool's obstructions trace the routed shapes, so every layout change
+# changed the committed abstract. Its obstructions are replaced by a cover:
+# each layer up to the supply straps' is obstructed over the whole bounding
+# box except the pin shapes, and the layers above keep the floorplan's notch
+# obstruction alone. The abstract then follows only from the outline, the
+# pins and the grid.
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set top_covered [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
+
+proc cover_rects {die holes} {
+  set ys [list [$die yMin] [$die yMax]]
+  foreach hole $holes { lappend ys [lindex $hole 1] [lindex $hole 3] }
+  set ys [lsort -integer -unique $ys]
+  set rects {}
+  set open {}
+  for {set index 0} {$index < [llength $ys] - 1} {incr index} {
+    set y0 [lindex $ys $index]
+    set y1 [lindex $ys [expr {$index + 1}]]
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole x0 hy0 x1 hy1
+      if {$hy0 <= $y0 && $hy1 >= $y1} { lappend cuts [list $x0 $x1] }
+    }
+    set spans {}
+    set x [$die xMin]
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut x0 x1
+      if {$x0 > $x} { lappend spans "$x $x0" }
+      if {$x1 > $x} { set x $x1 }
+    }
+    if {$x < [$die xMax]} { lappend spans "$x [$die xMax]" }
+
+    # Spans that continue from the band below grow upwards
+    set next {}
+    foreach span $spans {
+      if {[dict exists $open $span]} {
+        dict set next $span [dict get $open $span]
+      } else {
+        dict set next $span $y0
+      }
+    }
+    dict for {span start} $open {
+      if {![dict exists $next $span]} { lappend rects [list [lindex $span 0] $start [lindex $span 1] $y0] }
+    }
+    set open $next
+  }
+  dict for {span start} $open { lappend rects [list [lindex $span 0] $start [lindex $span 1] [$die yMax]] }
+  return [lsort -integer -index 1 [lsort -integer -index 0 $rects]]
+}
+
 write_abstract_lef $out/wds_abstract.lef
 set abstract [open $out/wds_abstract.lef]
+set text [read $abstract]
+close $abstract
+file delete $out/wds_abstract.lef
+set obs [string first "\n  OBS\n" $text]
+if {$obs < 0} { error "handoff: no OBS section in the tool's abstract" }
+
 set lef [open $out/wds.lef w]
 puts $lef $note
-fcopy $abstract $lef
-close $abstract
+puts $lef [string range $text 0 [expr {$obs - 1}]]
+puts $lef "  OBS"
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set boxes {}
+  if {[$layer getRoutingLevel] <= $top_covered} {
+    set holes {}
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[$box getTechLayer] eq $layer} { lappend holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        }
+      }
+    }
+    set boxes [cover_rects $die $holes]
+  } else {
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    }
+    set boxes [lsort -unique $boxes]
+  }
+  if {![llength $boxes]} continue
+  puts $lef "    LAYER [$layer getName] ;"
+  foreach box $boxes {
+    puts $lef [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {double($value) / $micron}}]]
+  }
+}
+puts $lef "  END"
+puts $lef "END wds"
+puts $lef "END LIBRARY"
 close $lef
-file delete $out/wds_abstract.lef
 
 # ------------------------------------------------------------------------------
 # Netlist
