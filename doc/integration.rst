@@ -365,7 +365,7 @@ the following table, and the exact file list is given by the Makefile.
    * - GDS
      - Full layout of the routed block
    * - LEF
-     - Abstract with the outline, notch, pins and obstructions
+     - Abstract with the outline, pins and a cover obstruction (below)
    * - Liberty
      - Timing models of the block at SS, TT and FF (section 10)
    * - Netlist
@@ -378,19 +378,30 @@ the following table, and the exact file list is given by the Makefile.
    * - Pin table
      - Every pin shape with its layer and place (section 4)
 
+The abstract obstructs M1 to M8 over the whole bounding box, notch included,
+except the pin shapes, and M9 and Pad over the notch. Chip wires therefore
+cross the block on M9 and above only. The 783 signal pins on the west and
+south edges are reached from outside the bounding box on their own layers,
+and the supply straps from M9. The 125 pins on the notch edges face the
+notch, which the abstract obstructs, so a chip flow that places the
+sequencer there must carry the polygonal outline of section 3. Because the
+obstruction follows only from the outline, the pins and the grid, the
+abstract is the same for both revisions and for every route of them, and
+the committed abstract can be compared with each new build.
+
 12 Verification state and limits
 ================================
 
 Both revisions pass their testbench on the RTL at two lanes. The base
 revision's bench is ``make bench`` and the final revision's is
 ``make bench-int4``, and their measured figures are listed in Kisangani-WDS
-Interface, section 12. The two-lane netlist has been synthesized, and its
-size is given in Kisangani-WDS Specification, section 13. Placement, routing
-and sign-off of either revision at two lanes have not yet been recorded, so
-the views of section 11 and the block's timing, IR drop, DRC and LVS results
-are still to come.
-The layout and sign-off runs recorded so far were made on a four-lane netlist
-in a larger outline and do not describe the delivered block.
+Interface, section 12. Release 1.0 laid out both revisions at two lanes and
+passed sign-off in every mode (runs 16 and 17), with the views of section 11.
+The RTL was then frozen again to fix finding E2 of Kisangani-WDS Design
+Review, and the base revision was laid out again on it (run 20), where
+sign-off found setup at SS 1.2 ps short on two endpoints and passed every
+other check. The final revision has not yet been laid out on the RTL frozen
+again. The delivered views are therefore those of release 1.0.
 
 The items that rest on estimates or were not checked are listed in the
 following table.

@@ -138,3 +138,6 @@ The weaknesses seen are these:
 
 The change would also move the final revision's tree. It needs a routed
 base and final revision, new abstracts and a clean ``make signoff``.
+
+The change entered the flow, with the trim step keeping the best size, in
+run 20.

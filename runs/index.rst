@@ -241,3 +241,14 @@ The following table lists the runs in order.
      - --
      - 94.2 (global route; run 16 94.2 there)
      - 9,378 (9,366 in run 16 at the same stage)
+   * - :doc:`20 <20_base_refrozen>`
+     - 2fc4678 (frozen again), base revision; flow 0ae93b9 (part A), 9e8c58f (part B), part C an experiment
+     - A: final report; B: detailed route, ECO, GDS, hand-off, full sign-off (SIGNOFF FAIL, setup); C: ECO and final report again
+     - A: -9.5; B: -1.2; C: -15.9
+     - B: -0.0016
+     - B: +2.2, FF, every mode
+     - 0
+     - 0 beyond stock (drc, B)
+     - 9,161 (B, 68,942 cells)
+     - A: 50.3; B: 50.8
+     - A: 6,184; B: 6,188

@@ -11,11 +11,12 @@ array's sequencer.
 
 *The final revision as routed in run 17 (`scripts/layout_picture.py` on its GDS).*
 
-There are two revisions: the base revision, whose RTL is frozen at commit `2a8291f`, and the final revision, which
+There are two revisions: the base revision, whose RTL is frozen at commit `2fc4678`, and the final revision, which
 adds the INT4 block mode as a patch set in `eco/int4/` on a copy of the frozen RTL, in the same outline with the
-same pins.
+same pins. The RTL was first frozen at two lanes at `2a8291f` (release 1.0), and frozen again at `2fc4678` to fix
+finding E2.
 
-## Targets and results
+## Release 1.0: targets and results
 
 The figures come from run 17 (`runs/17_release_rebuild.rst`): one unattended `make signoff` in a fresh clone of
 commit `44292cb` (release 1.0, tag `v1.0`) with an empty build folder, which built both revisions to GDS with their
@@ -37,7 +38,7 @@ which first built this release.
 | Ingress to bank write, FIFO empty | at most 14 cycles | 10 | 11 | bench, `test=latency` |
 | Block queued behind its own beat (finding S3) | not bounded | 41 | 42 | bench, `ingress_queued_latency_cycles` |
 | Block queued behind an earlier tile (finding L2) | not bounded | 38 (last block 69) | 39 (70) | error and queued-tile bench, `test=queued_tiles` |
-| Flags of a block that fails two checks (finding E2) | the first failing check's alone | length_mismatch alone (fixed at `2fc4678`) | the same | error and queued-tile bench, `test=check_order` |
+| Flags of a block that fails two checks (finding E2) | the first failing check's alone | **length_mismatch and run_overflow** (fixed at `2fc4678`) | **the same** | error and queued-tile bench, `test=check_order` |
 | Bench at 3 and 4 lanes | accepted range 2 to 4 | pass (352 and 256 cycles) | -- | `make bench-lanes` |
 | Outline | L, notch about a quarter | 226.152 x 189.540 um, notch 110.808 x 90.180 um (23.3%) | the same outline and pins, judged by sign-off `frozen` | goal `die_area_um2`, run 13 |
 | Utilization of the L core less macros | 43.5% base, about 47% final | 43.48% | 46.21% | floorplan check |
@@ -52,42 +53,58 @@ which first built this release.
 | Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` (frozen outline and pins pass) | `signoff run` |
 
+## Base revision on the RTL frozen again (run 20)
+
+Run 20 (`runs/20_base_refrozen.rst`) laid out the base revision on the RTL frozen again, in a fresh clone with an
+empty build folder: part A at commit `0ae93b9`, then, after a setup miss that the ECO stage made, part B from the
+tree stage on at commit `9e8c58f`, the flow of the current commit. It carries the E2 fix, run 19's tree steps for
+the port registers, hold repair margins of 10 ps in the flow and 5 ps in the ECO stage, and a cover abstract. The
+final revision has not been laid out on this RTL. The following table gives part B's figures beside release 1.0's.
+
+| Target | Specification | Base, run 20 part B (`9e8c58f`) | Base, release 1.0 (run 17) | Source |
+|---|---|---|---|---|
+| core_clk setup at SS, 5% OCV | 0.937 ns | **-1.2 ps** on 2 endpoints (TT +210.5 ps, FF +282.3 ps) | +5.2 ps | sign-off `slack` |
+| Hold in func, shift and capture, SS to FF | no violation | +2.2 ps at the worst (FF); SS +10.0 ps, TT +7.1 ps | +11.0 ps | sign-off `slack` |
+| Port budgets | met from the mean clock arrival | pass; port skew 26.8 ps (func at SS 20.4 ps) | pass; 39.2 ps | sign-off `clocks` |
+| Port registers, skew among themselves | 30 ps (plan) | DMA 21.6 ps, array read 20.5 ps at SS (14.4 and 25.5 ps at FF) | **31.7 and 30.5 ps** | `make port-clocks` |
+| Register clock skew | 30 ps (plan) | **50.8 ps** | **80.6 ps** | sign-off `clocks` |
+| Clock slew at TT, data slew | 60 ps, 0.32 ns | 27.3 ps, 0.296 ns | 29.5 ps, 0.296 ns | sign-off `clocks`, `electrical` |
+| Flags of a block that fails two checks (finding E2) | the first failing check's alone | length_mismatch alone | **both** | error and queued-tile bench, `test=check_order` |
+| Cells synthesized, placed, hold cells | ceiling 98,000 | 61,279, 68,942, 6,188 | 61,487, 72,391, 9,368 | sign-off `size`, `placement` |
+| Static IR drop | at most 3% per rail | 2.58% at 126.5 mW, an estimate | 2.57% | sign-off `ir` |
+| Bench, mutants, coverage | as above | 512, 3 and 10 cycles; 93.3% and 100%; 99.74% and 99.65% | the same | sign-off `bench`, `mutants`, `coverage` |
+| Region density | at most 50% a region (plan) | **corner 57.3%** | **57.3%** | floorplan check |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: `slack` alone; `rebuilt` passes | SIGNOFF PASS | `signoff run` |
+
 ## Status
 
-Closed: two lanes (`LANES` = 2) set by the sizing rule, with the bench passing at two, three and four lanes; RTL
-frozen at `2a8291f`; the outline derived from the two-lane scan netlist and held by a `die_area_um2` goal; the
-two-lane review (`doc/design_review.rst`, findings L1 to L7); the INT4 specification (Kisangani-WDS Specification,
-section 15), RTL, model and bench as patches in `eco/int4/`; the error and queued-tile bench, which measures the waits
-behind an earlier tile (finding L2) and covers tiles with several bad blocks (finding E1); and release 1.0. One
-`make signoff` from a clean checkout of `44292cb` (run 17) built both revisions to GDS with their ECO stages on the
-path, wrote the hand-off views of both, whose abstracts and pin tables equal the committed ones, and gave **SIGNOFF
-PASS** for `wds` and `wds_int4` in `func`, `shift` and `capture`, the final revision in the base's outline with
-identical pins. `signoff run --release` then passed both revisions at that commit.
+Closed: two lanes (`LANES` = 2) set by the sizing rule, with the bench passing at two, three and four lanes; the
+outline derived from the two-lane scan netlist and held by a `die_area_um2` goal; the two-lane review
+(`doc/design_review.rst`, findings L1 to L7); the INT4 specification (Kisangani-WDS Specification, section 15), RTL,
+model and bench as patches in `eco/int4/`; the error and queued-tile bench, which measures the waits behind an earlier
+tile (finding L2) and covers tiles with several bad blocks (finding E1); and release 1.0 (tag `v1.0`, commit
+`44292cb`), which one `make signoff` from a clean checkout (run 17) built and judged SIGNOFF PASS for `wds` and
+`wds_int4` in `func`, `shift` and `capture`, and which `signoff run --release` passed too. Since the release, finding
+E2 is fixed (RTL frozen again at `2fc4678`, the check-order run now among the sign-off benches), the port registers of
+the base meet the plan's 30 ps after routing (run 20), hold repair needs about 3,200 fewer cells, and the abstract is a
+cover that follows from the outline, pins and grid alone, so a clean `make signoff` no longer needs a first build to
+commit it (run 20's `rebuilt` passed on the abstract committed before it).
 
-Open: the sign-off command passes both revisions, but three of the project's own checks miss, all listed in
-`signoff/pending`, so the block is **not signed off** by the project's own bar:
+Open:
 
-- The corner's density is 57.3% (base) and 57.6% (final) against 50%, because both extractors read the whole window
-  ring and must stay beside it. Three placements were tried.
-- The port registers spread among themselves more than the plan's 30 ps: DMA 31.7 ps and array read 30.5 ps at SS in
-  the base, 32.2 and 30.4 ps in the final revision. Their offsets from the mean arrival meet 46.9 ps. Run 19 found the
-  cause (overloaded branch buffers above the DMA registers, and read columns with one buffer level fewer) and a change
-  in the tree stage that gave 19.5 and 17.1 ps at the global route. It is kept as a patch, not yet routed and not in
-  the flow.
-- A zero-run block that fails the length check also sets `run_overflow` (finding E2, in the frozen RTL of both
-  revisions).
+- The base revision on the RTL frozen again is **not signed off**: setup at SS misses by 1.2 ps on two endpoints of the
+  offset loop (run 20, part B). The ECO stage reads this path 12 ps better than the routed block does; a larger ECO
+  margin made it -15.9 ps (part C), so the next attempt works on the estimate: sizing in place, or a second ECO round.
+- The final revision has not been laid out on the RTL frozen again, so release 1.0's final revision is the latest one
+  signed off.
+- The corner's density is 57.3% against the plan's 50%, because both extractors read the whole window ring and must
+  stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
+  the project's own bar either.
+- The register skew is 50.8 ps against the plan's 30 ps, and the worst hold after the ECO stage is +2.2 ps, inside the
+  ECO stage's own 5 ps margin. Finding S3 stays open.
 
-The register skew is 80.6 ps (base) and 69.8 ps (final) against the plan's 30 ps. Hold repair inserts about 9,400
-cells at a 20 ps margin, where the global route's estimate reads about 8 ps better than extraction. Run 18 showed that
-a 10 ps margin saves about 3,000 cells at the global route, but would leave about 2,700 endpoints to the ECO stage
-unless its own margin falls from 10 ps to about 2 ps as well; neither change is in the flow. Finding S3 stays open.
-Every layout change also changes the LEF abstract, which holds the routed obstructions, so it must be committed from
-a first build before a clean `make signoff` can pass `rebuilt`.
-
-Release 1.0 (tag `v1.0`) is commit `44292cb`. Run 17 built and judged exactly that commit; later commits add only run
-records, the reasons in `signoff/pending`, a report script with its make target (`make flow-hold-histogram`), run 19's
-patch and this README. The release is handed over with the three listed
-misses above as known deviations.
+The README's figures come from run 17 (release 1.0) and run 20 (commit `9e8c58f`); later commits add only the run
+records, documents and `signoff/pending`.
 
 ## Use
 
