@@ -114,18 +114,34 @@ flow-route: flow-global-route
 # estimates the nets that it changes from their stored global routes; where
 # one of those misses a pin, repair stops (RSZ-0074) after its first changes,
 # and the repair runs again in a new session with the placement's estimate.
-FLOW_ECO_REPAIR = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=12 \
-	WDS_ECO_IN=$(FLOW_ODB)/5_3_fillcell.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco_repair.odb
+#
+# A second round repeats the repair on the first round's routed and extracted
+# result. The first round's estimate of the nets that it builds is only a
+# global route's: in run 20 a slew buffer that it put on the offset loop's
+# fan-out drove 72 pins over a wire that routed 42 ps long, and its estimate
+# of +10.9 ps of setup came out at -1.2 ps. The second round sees that wire as
+# routed, and its few changes leave little to estimate.
+FLOW_ECO_REPAIR = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=12
+
+# eco_round,IN,STEM: repair FLOW_ODB/IN into STEM_repair.odb (log STEM) and
+# route it into STEM.odb (log STEM_route).
+define eco_round
+	{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2) WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb || \
+		{ grep -q "RSZ-0074" $(FLOW_LOG)/$(2).log && \
+		$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2)_placement WDS_ECO_ESTIMATE=placement \
+			WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb; }; } && \
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route NUM_CORES=12 \
+		WDS_ECO_IN=$(FLOW_ODB)/$(2)_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/$(2).odb
+endef
 
 flow-eco: flow-route
 	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
+	$(call flow_stale,5_6_eco2.odb,flow/eco.tcl flow/eco_route.tcl)
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
-		{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=5_4_eco || \
-			{ grep -q "RSZ-0074" $(FLOW_LOG)/5_4_eco.log && \
-			$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=5_4_eco_placement WDS_ECO_ESTIMATE=placement; }; } && \
-		$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route NUM_CORES=12 \
-			WDS_ECO_IN=$(FLOW_ODB)/5_4_eco_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/5_4_eco.odb && \
-		cp $(FLOW_ODB)/5_4_eco.odb $(FLOW_ODB)/5_route.odb; fi
+		$(call eco_round,5_3_fillcell.odb,5_4_eco); fi
+	if [ ! -f $(FLOW_ODB)/5_6_eco2.odb ] || [ $(FLOW_ODB)/5_4_eco.odb -nt $(FLOW_ODB)/5_6_eco2.odb ]; then \
+		$(call eco_round,5_4_eco.odb,5_6_eco2); fi
+	cmp -s $(FLOW_ODB)/5_6_eco2.odb $(FLOW_ODB)/5_route.odb || cp $(FLOW_ODB)/5_6_eco2.odb $(FLOW_ODB)/5_route.odb
 
 flow-final: flow-eco
 	$(ORFS_LATE) finish
