@@ -120,13 +120,15 @@ flow-route: flow-global-route
 # global route's: in run 20 a slew buffer that it put on the offset loop's
 # fan-out drove 72 pins over a wire that routed 42 ps long, and its estimate
 # of +10.9 ps of setup came out at -1.2 ps. The second round sees that wire as
-# routed, and its few changes leave little to estimate.
+# routed, and its few changes leave little to estimate. Its database holds no
+# global route of its own (estimate_parasitics -global_routing stops there
+# with EST-0104), so it estimates from the placement throughout.
 FLOW_ECO_REPAIR = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=12
 
-# eco_round,IN,STEM: repair FLOW_ODB/IN into STEM_repair.odb (log STEM) and
-# route it into STEM.odb (log STEM_route).
+# eco_round,IN,STEM[,ESTIMATE]: repair FLOW_ODB/IN into STEM_repair.odb (log
+# STEM) and route it into STEM.odb (log STEM_route).
 define eco_round
-	{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2) WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb || \
+	{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2) $(if $(3),WDS_ECO_ESTIMATE=$(3)) WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb || \
 		{ grep -q "RSZ-0074" $(FLOW_LOG)/$(2).log && \
 		$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2)_placement WDS_ECO_ESTIMATE=placement \
 			WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb; }; } && \
@@ -140,7 +142,7 @@ flow-eco: flow-route
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
 		$(call eco_round,5_3_fillcell.odb,5_4_eco); fi
 	if [ ! -f $(FLOW_ODB)/5_6_eco2.odb ] || [ $(FLOW_ODB)/5_4_eco.odb -nt $(FLOW_ODB)/5_6_eco2.odb ]; then \
-		$(call eco_round,5_4_eco.odb,5_6_eco2); fi
+		$(call eco_round,5_4_eco.odb,5_6_eco2,placement); fi
 	cmp -s $(FLOW_ODB)/5_6_eco2.odb $(FLOW_ODB)/5_route.odb || cp $(FLOW_ODB)/5_6_eco2.odb $(FLOW_ODB)/5_route.odb
 
 flow-final: flow-eco
