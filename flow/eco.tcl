@@ -23,6 +23,15 @@ foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
 read_db $::env(WDS_ECO_IN)
 set block [ord::get_db_block]
 
+# extract_parasitics below keeps its RC network in the database, so a routed
+# database that an earlier ECO round wrote carries one. The estimator then
+# stops with EST-0104 (inconsistent parasitics state) on the first repair, so
+# that network is cleared first; the routed database of the flow holds none.
+set stored 0
+foreach net [$block getNets] { incr stored [$net getRSegCount] }
+puts "eco: [format %d $stored] stored RC segments cleared"
+$block destroyParasitics [$block getNets]
+
 # The scan enable and test_mode must stay free, as in the flow, or the shift
 # paths into the SI pins get no hold repair here.
 if {![info exists ::env(WDS_SCAN_FREE)] || $::env(WDS_SCAN_FREE) != 1} {

@@ -120,29 +120,41 @@ flow-route: flow-global-route
 # global route's: in run 20 a slew buffer that it put on the offset loop's
 # fan-out drove 72 pins over a wire that routed 42 ps long, and its estimate
 # of +10.9 ps of setup came out at -1.2 ps. The second round sees that wire as
-# routed, and its few changes leave little to estimate. Its database holds no
-# global route of its own (estimate_parasitics -global_routing stops there
-# with EST-0104), so it estimates from the placement throughout.
+# routed, and its few changes leave little to estimate. It estimates them
+# from the placement, as the first round does where its global route misses
+# a pin.
 FLOW_ECO_REPAIR = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=12
 
-# eco_round,IN,STEM[,ESTIMATE]: repair FLOW_ODB/IN into STEM_repair.odb (log
-# STEM) and route it into STEM.odb (log STEM_route).
-define eco_round
+# eco_repair,IN,STEM[,ESTIMATE]: repair FLOW_ODB/IN into STEM_repair.odb (log
+# STEM). eco_route,STEM: route STEM_repair.odb into STEM.odb (log STEM_route).
+define eco_repair
 	{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2) $(if $(3),WDS_ECO_ESTIMATE=$(3)) WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb || \
 		{ grep -q "RSZ-0074" $(FLOW_LOG)/$(2).log && \
 		$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2)_placement WDS_ECO_ESTIMATE=placement \
-			WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb; }; } && \
-	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route NUM_CORES=12 \
-		WDS_ECO_IN=$(FLOW_ODB)/$(2)_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/$(2).odb
+			WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb; }; }
 endef
+define eco_route
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_route NUM_CORES=12 \
+		WDS_ECO_IN=$(FLOW_ODB)/$(1)_repair.odb WDS_ECO_OUT=$(FLOW_ODB)/$(1).odb
+endef
+
+# The second round's 'before' line times the first round's result as sign-off
+# does (run 20: the same setup and hold to 0.1 ps). Where it shows no setup,
+# hold or slew miss, the first round's result is kept as it is and the second
+# round's changes and route (about 45 minutes) are left out.
+ECO_CLEAN = ^eco: before .* misses 0 setup, 0 hold, 0 slew$$
 
 flow-eco: flow-route
 	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
 	$(call flow_stale,5_6_eco2.odb,flow/eco.tcl flow/eco_route.tcl)
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
-		$(call eco_round,5_3_fillcell.odb,5_4_eco); fi
+		$(call eco_repair,5_3_fillcell.odb,5_4_eco) && $(call eco_route,5_4_eco); fi
 	if [ ! -f $(FLOW_ODB)/5_6_eco2.odb ] || [ $(FLOW_ODB)/5_4_eco.odb -nt $(FLOW_ODB)/5_6_eco2.odb ]; then \
-		$(call eco_round,5_4_eco.odb,5_6_eco2,placement); fi
+		$(call eco_repair,5_4_eco.odb,5_6_eco2,placement) && \
+		if grep -q "$(ECO_CLEAN)" $(FLOW_LOG)/5_6_eco2.log; then \
+			echo "flow: the first ECO round's result has no miss and is kept"; \
+			cp $(FLOW_ODB)/5_4_eco.odb $(FLOW_ODB)/5_6_eco2.odb; \
+		else $(call eco_route,5_6_eco2); fi; fi
 	cmp -s $(FLOW_ODB)/5_6_eco2.odb $(FLOW_ODB)/5_route.odb || cp $(FLOW_ODB)/5_6_eco2.odb $(FLOW_ODB)/5_route.odb
 
 flow-final: flow-eco
