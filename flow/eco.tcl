@@ -23,15 +23,6 @@ foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
 read_db $::env(WDS_ECO_IN)
 set block [ord::get_db_block]
 
-# extract_parasitics below keeps its RC network in the database, so a routed
-# database that an earlier ECO round wrote carries one. The estimator then
-# stops with EST-0104 (inconsistent parasitics state) on the first repair, so
-# that network is cleared first; the routed database of the flow holds none.
-set stored 0
-foreach net [$block getNets] { incr stored [$net getRSegCount] }
-puts "eco: [format %d $stored] stored RC segments cleared"
-$block destroyParasitics [$block getNets]
-
 # The scan enable and test_mode must stay free, as in the flow, or the shift
 # paths into the SI pins get no hold repair here.
 if {![info exists ::env(WDS_SCAN_FREE)] || $::env(WDS_SCAN_FREE) != 1} {
@@ -58,11 +49,13 @@ set eco_estimate [expr {[info exists ::env(WDS_ECO_ESTIMATE)] ? $::env(WDS_ECO_E
 puts "eco: changed nets are estimated from the $eco_estimate"
 estimate_parasitics -$eco_estimate
 
-# Each corner reads the SPEF on its own; read once, the fast corner would be
-# timed with the slow one's parasitics.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(WDS_ECO_OUT).spef
-write_spef $spef
+# The routed input is extracted by flow/eco_extract.tcl in a session of its
+# own, which writes no database: extraction marks the database's nets, and on
+# a database that holds those marks (run 20's first round wrote them) every
+# repair stopped with EST-0104 (inconsistent parasitics state), whatever the
+# estimate. Each corner reads the SPEF on its own; read once, the fast corner
+# would be timed with the slow one's parasitics.
+set spef $::env(WDS_ECO_SPEF)
 foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 report_parasitic_annotation
 

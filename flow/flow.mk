@@ -125,12 +125,16 @@ flow-route: flow-global-route
 # a pin.
 FLOW_ECO_REPAIR = $(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl NUM_CORES=12
 
-# eco_repair,IN,STEM[,ESTIMATE]: repair FLOW_ODB/IN into STEM_repair.odb (log
-# STEM). eco_route,STEM: route STEM_repair.odb into STEM.odb (log STEM_route).
+# eco_repair,IN,STEM[,ESTIMATE]: extract FLOW_ODB/IN into STEM_in.spef (log
+# STEM_extract) and repair it into STEM_repair.odb (log STEM).
+# eco_route,STEM: route STEM_repair.odb into STEM.odb (log STEM_route).
 define eco_repair
-	{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2) $(if $(3),WDS_ECO_ESTIMATE=$(3)) WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb || \
+	$(ORFS_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=$(2)_extract NUM_CORES=12 \
+		WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_SPEF=$(FLOW_ODB)/$(2)_in.spef && \
+	{ $(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2) $(if $(3),WDS_ECO_ESTIMATE=$(3)) WDS_ECO_SPEF=$(FLOW_ODB)/$(2)_in.spef \
+			WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb || \
 		{ grep -q "RSZ-0074" $(FLOW_LOG)/$(2).log && \
-		$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2)_placement WDS_ECO_ESTIMATE=placement \
+		$(FLOW_ECO_REPAIR) RUN_LOG_NAME_STEM=$(2)_placement WDS_ECO_ESTIMATE=placement WDS_ECO_SPEF=$(FLOW_ODB)/$(2)_in.spef \
 			WDS_ECO_IN=$(FLOW_ODB)/$(1) WDS_ECO_OUT=$(FLOW_ODB)/$(2)_repair.odb; }; }
 endef
 define eco_route
@@ -145,8 +149,8 @@ endef
 ECO_CLEAN = ^eco: before .* misses 0 setup, 0 hold, 0 slew$$
 
 flow-eco: flow-route
-	$(call flow_stale,5_4_eco.odb,flow/eco.tcl flow/eco_route.tcl)
-	$(call flow_stale,5_6_eco2.odb,flow/eco.tcl flow/eco_route.tcl)
+	$(call flow_stale,5_4_eco.odb,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl)
+	$(call flow_stale,5_6_eco2.odb,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl)
 	if [ ! -f $(FLOW_ODB)/5_4_eco.odb ] || [ $(FLOW_ODB)/5_3_fillcell.odb -nt $(FLOW_ODB)/5_4_eco.odb ]; then \
 		$(call eco_repair,5_3_fillcell.odb,5_4_eco) && $(call eco_route,5_4_eco); fi
 	if [ ! -f $(FLOW_ODB)/5_6_eco2.odb ] || [ $(FLOW_ODB)/5_4_eco.odb -nt $(FLOW_ODB)/5_6_eco2.odb ]; then \
