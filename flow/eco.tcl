@@ -45,16 +45,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 # route misses a pin, repair stops with RSZ-0074 after its first changes, and
 # the stage runs again in a new session with the placement's estimate
 # (WDS_ECO_ESTIMATE = placement).
+#
+# Fillers go first. flow/eco_route.tcl connects the fillers that it places
+# to the supplies, so a database that an earlier round routed has 150,254
+# filler pins on VDD and VSS, where the flow's own routed database has 75,236
+# fillers with none connected.
+# Removed after the estimate, they marked those nets changed, and the first
+# repair stopped with EST-0104 (inconsistent parasitics state).
+remove_fillers
 set eco_estimate [expr {[info exists ::env(WDS_ECO_ESTIMATE)] ? $::env(WDS_ECO_ESTIMATE) : "global_routing"}]
 puts "eco: changed nets are estimated from the $eco_estimate"
 estimate_parasitics -$eco_estimate
 
 # The routed input is extracted by flow/eco_extract.tcl in a session of its
-# own, which writes no database: extraction marks the database's nets, and on
-# a database that holds those marks (run 20's first round wrote them) every
-# repair stopped with EST-0104 (inconsistent parasitics state), whatever the
-# estimate. Each corner reads the SPEF on its own; read once, the fast corner
-# would be timed with the slow one's parasitics.
+# own, which writes no database, so the RC network and net marks that
+# extraction leaves (595,803 segments in run 20's first round) do not go on
+# into the repaired database and the stages after it. Each corner reads the
+# SPEF on its own; read once, the fast corner would be timed with the slow
+# one's parasitics.
 set spef $::env(WDS_ECO_SPEF)
 foreach corner [sta::scenes] { read_spef -corner $corner $spef }
 report_parasitic_annotation
@@ -85,8 +93,6 @@ eco_report before
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-
-remove_fillers
 
 # With the placement's estimate nothing routes the nets that repair makes
 # globally, and the router leaves a net without guides open (three in the

@@ -123,7 +123,7 @@ The project needs the sign-off command `signoff` installed on the machine, OpenR
 | `make flow-hold-histogram` | hold cells and the FF hold slack histogram on the global route's estimate |
 | `make vectors` | writes the bench's vectors in `tests/cases/` from the reference model |
 | `make flow-final` | the flow to GDS: clock tree, global and detailed routing, final report and GDS |
-| `make flow-eco` | the ECO stage on the routed database: repair on extracted parasitics, then routing again; where a stored global route misses a pin (RSZ-0074), the repair runs again from the placement's estimate |
+| `make flow-eco` | the ECO stage on the routed database, in two rounds: each extracts its input in a session of its own, repairs on those parasitics and routes again; the second starts from the first one's routed result and is left out where that result shows no setup, hold or slew miss; where a stored global route misses a pin (RSZ-0074), the repair runs again from the placement's estimate |
 | `make int4-flow-<stage>` | a flow stage of the final revision in `build/int4/flow/`, on the base's outline, pins and macros |
 | `make signoff` | both revisions to GDS with their ECO stages, their hand-off views, every sign-off check of each and the project's own checks (`make signoff-base` and `make signoff-final`, run as two jobs: the base's sign-off runs while the final revision is laid out) |
 | `make own-checks` | the project's own checks: four-state reset simulation, SLVT share, scan shift through every chain, clock arrival at each interface's port registers, and the floorplan check (`make int4-own-checks` for the final revision) |
