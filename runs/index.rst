@@ -252,3 +252,14 @@ The following table lists the runs in order.
      - 9,161 (B, 68,942 cells)
      - A: 50.3; B: 50.8
      - A: 6,184; B: 6,188
+   * - :doc:`21 <21_base_two_eco_rounds>`
+     - 2fc4678 (frozen again), base revision; flow f50f7a4 (part A), 7647c74 (part B)
+     - A: first ECO round (stopped in the second, EST-0104); B: both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS)
+     - B: +5.2
+     - B: 0
+     - B: +3.7, FF, every mode
+     - 0
+     - 0 beyond stock (drc, B)
+     - 9,164 (B, 68,956 cells)
+     - B: 51.3
+     - B: 6,197

@@ -3,19 +3,19 @@ wds,bench_half_fill_cycles,512
 wds,bench_ingress_latency_cycles,10
 wds,bench_ingress_queued_latency_cycles,41
 wds,bench_read_latency_cycles,3
-wds,cell_area_um2,9509.76
+wds,cell_area_um2,9163.75
 wds,core_area_um2,41087.7
 wds,die_area_um2,42864.9
 wds,excepted_endpoints,300
 wds,exceptions,33
-wds,hold_slack_ns,0.01104
+wds,hold_slack_ns,0.003724
 wds,max_delays_ns,0.937
 wds,period_ns,0.937
-wds,power_mw,126.872
-wds,setup_slack_ns,0.00525
-wds,synth_cells,61487
+wds,power_mw,126.548
+wds,setup_slack_ns,0.005207
+wds,synth_cells,61279
 wds,timed_endpoints,59468
-wds,wire_length_um,492165
+wds,wire_length_um,489159
 wds_int4,bench_half_fill_cycles,512
 wds_int4,bench_ingress_latency_cycles,11
 wds_int4,bench_ingress_queued_latency_cycles,42

@@ -53,28 +53,34 @@ which first built this release.
 | Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` (frozen outline and pins pass) | `signoff run` |
 
-## Base revision on the RTL frozen again (run 20)
+## Base revision on the RTL frozen again (run 21)
 
-Run 20 (`runs/20_base_refrozen.rst`) laid out the base revision on the RTL frozen again, in a fresh clone with an
-empty build folder: part A at commit `0ae93b9`, then, after a setup miss that the ECO stage made, part B from the
-tree stage on at commit `9e8c58f`, the flow of the current commit. It carries the E2 fix, run 19's tree steps for
-the port registers, hold repair margins of 10 ps in the flow and 5 ps in the ECO stage, and a cover abstract. The
-final revision has not been laid out on this RTL. The following table gives part B's figures beside release 1.0's.
+Run 21 (`runs/21_base_two_eco_rounds.rst`) laid out the base revision on the RTL frozen again (`2fc4678`) with a
+second ECO round, which repairs the first round's routed result on its extracted parasitics. `make signoff
+SIGNOFF_FLAGS=--record` ran in a fresh clone with an empty build folder at commit `f50f7a4` (part A) and stopped in the
+second round (EST-0104, traced to fillers that the first round's route had connected to the supplies); after the fix it
+ran again in the same clone at commit `7647c74`, the flow of the current commit (part B), rebuilding from the ECO stage.
+Part B's verdict for `wds` is **SIGNOFF PASS**. Run 20 (`runs/20_base_refrozen.rst`) had missed setup by 1.2 ps; run
+21's record traces that to the first round's slew buffer on the offset loop's fan-out, whose wire only the detailed
+route showed. The final revision has not been laid out on this RTL. The following table gives part B's figures beside release 1.0's.
 
-| Target | Specification | Base, run 20 part B (`9e8c58f`) | Base, release 1.0 (run 17) | Source |
+| Target | Specification | Base, run 21 part B (`7647c74`) | Base, release 1.0 (run 17) | Source |
 |---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.937 ns | **-1.2 ps** on 2 endpoints (TT +210.5 ps, FF +282.3 ps) | +5.2 ps | sign-off `slack` |
-| Hold in func, shift and capture, SS to FF | no violation | +2.2 ps at the worst (FF); SS +10.0 ps, TT +7.1 ps | +11.0 ps | sign-off `slack` |
-| Port budgets | met from the mean clock arrival | pass; port skew 26.8 ps (func at SS 20.4 ps) | pass; 39.2 ps | sign-off `clocks` |
-| Port registers, skew among themselves | 30 ps (plan) | DMA 21.6 ps, array read 20.5 ps at SS (14.4 and 25.5 ps at FF) | **31.7 and 30.5 ps** | `make port-clocks` |
-| Register clock skew | 30 ps (plan) | **50.8 ps** | **80.6 ps** | sign-off `clocks` |
-| Clock slew at TT, data slew | 60 ps, 0.32 ns | 27.3 ps, 0.296 ns | 29.5 ps, 0.296 ns | sign-off `clocks`, `electrical` |
+| core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +215.5 ps, FF +282.9 ps) | +5.2 ps | sign-off `slack` |
+| Hold in func, shift and capture, SS to FF | no violation | +3.7 ps at the worst (FF, every mode); SS +11.0 ps, TT +9.5 ps | +11.0 ps | sign-off `slack` |
+| Port budgets | met from the mean clock arrival | pass; port skew 25.5 ps (func at SS 21.2 ps) | pass; 39.2 ps | sign-off `clocks` |
+| Port registers, skew among themselves | 30 ps (plan) | DMA 21.9 ps, array read 23.2 ps at SS (15.4 and 28.3 ps at FF) | **31.7 and 30.5 ps** | `make port-clocks` |
+| Register clock skew | 30 ps (plan) | **51.3 ps** | **80.6 ps** | sign-off `clocks`, `make port-clocks` |
+| Clock slew at TT, data slew | 60 ps, 0.32 ns | 27.1 ps, 0.268 ns | 29.5 ps, 0.296 ns | sign-off `clocks`, `electrical` |
 | Flags of a block that fails two checks (finding E2) | the first failing check's alone | length_mismatch alone | **both** | error and queued-tile bench, `test=check_order` |
-| Cells synthesized, placed, hold cells | ceiling 98,000 | 61,279, 68,942, 6,188 | 61,487, 72,391, 9,368 | sign-off `size`, `placement` |
+| Cells synthesized, placed, hold cells | ceiling 98,000 | 61,279, 68,956, 6,197 | 61,487, 72,391, 9,368 | sign-off `size`, `placement` |
+| Wire length, router violations | M2 to M7 | 489,159 um, 0 | 492,165 um, 0 | sign-off `routing` |
 | Static IR drop | at most 3% per rail | 2.58% at 126.5 mW, an estimate | 2.57% | sign-off `ir` |
+| SLVT share | at most 35% of cells | 5.02% routed (9.83% synthesized) | 4.44% | `make vt-mix` |
 | Bench, mutants, coverage | as above | 512, 3 and 10 cycles; 93.3% and 100%; 99.74% and 99.65% | the same | sign-off `bench`, `mutants`, `coverage` |
+| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
 | Region density | at most 50% a region (plan) | **corner 57.3%** | **57.3%** | floorplan check |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: `slack` alone; `rebuilt` passes | SIGNOFF PASS | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (part B, not a single clean make) | SIGNOFF PASS | `signoff run` |
 
 ## Status
 
@@ -85,25 +91,28 @@ model and bench as patches in `eco/int4/`; the error and queued-tile bench, whic
 tile (finding L2) and covers tiles with several bad blocks (finding E1); and release 1.0 (tag `v1.0`, commit
 `44292cb`), which one `make signoff` from a clean checkout (run 17) built and judged SIGNOFF PASS for `wds` and
 `wds_int4` in `func`, `shift` and `capture`, and which `signoff run --release` passed too. Since the release, finding
-E2 is fixed (RTL frozen again at `2fc4678`, the check-order run now among the sign-off benches), the port registers of
-the base meet the plan's 30 ps after routing (run 20), hold repair needs about 3,200 fewer cells, and the abstract is a
-cover that follows from the outline, pins and grid alone, so a clean `make signoff` no longer needs a first build to
-commit it (run 20's `rebuilt` passed on the abstract committed before it).
+E2 is fixed (RTL frozen again at `2fc4678`, the check-order run now among the sign-off benches), and the base revision
+on that RTL passes sign-off (run 21, commit `7647c74`): the ECO stage has a second round on the first one's routed
+result, the port registers meet the plan's 30 ps after routing, hold repair needs about 3,200 fewer cells, and the
+abstract is a cover that follows from the outline, pins and grid alone, so a clean `make signoff` no longer needs a
+first build to commit it.
 
 Open:
 
-- The base revision on the RTL frozen again is **not signed off**: setup at SS misses by 1.2 ps on two endpoints of the
-  offset loop (run 20, part B). The ECO stage reads this path 12 ps better than the routed block does; a larger ECO
-  margin made it -15.9 ps (part C), so the next attempt works on the estimate: sizing in place, or a second ECO round.
+- The base revision's SIGNOFF PASS on the RTL frozen again comes from a make that rebuilt from the ECO stage in a clone
+  whose first make, at `f50f7a4`, had stopped there (run 21); a single `make signoff` from a clean checkout of
+  `7647c74` has not been made. Every stage that it kept printed the figures of run 20's.
 - The final revision has not been laid out on the RTL frozen again, so release 1.0's final revision is the latest one
-  signed off.
+  signed off, and no release has been cut since 1.0. `runs/signoff.csv` holds run 21's base figures and release 1.0's
+  final-revision figures.
 - The corner's density is 57.3% against the plan's 50%, because both extractors read the whole window ring and must
   stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
   the project's own bar either.
-- The register skew is 50.8 ps against the plan's 30 ps, and the worst hold after the ECO stage is +2.2 ps, inside the
-  ECO stage's own 5 ps margin. Finding S3 stays open.
+- The register skew is 51.3 ps against the plan's 30 ps, and the worst hold is +3.7 ps at FF, inside the ECO stage's
+  own 5 ps margin. The ECO stage's setup estimate was 6.6 ps (second round) and 12.1 ps (first round) better than
+  sign-off. Finding S3 stays open.
 
-The README's figures come from run 17 (release 1.0) and run 20 (commit `9e8c58f`); later commits add only the run
+The README's figures come from run 17 (release 1.0) and run 21 (commit `7647c74`); later commits add only the run
 records, documents and `signoff/pending`.
 
 ## Use
