@@ -92,7 +92,7 @@ tile (finding L2) and covers tiles with several bad blocks (finding E1); and rel
 `44292cb`), which one `make signoff` from a clean checkout (run 17) built and judged SIGNOFF PASS for `wds` and
 `wds_int4` in `func`, `shift` and `capture`, and which `signoff run --release` passed too. Since the release, finding
 E2 is fixed (RTL frozen again at `2fc4678`, the check-order run now among the sign-off benches), and the base revision
-on that RTL passes sign-off (run 21, commit `7647c74`): the ECO stage has a second round on the first one's routed
+on that RTL gets SIGNOFF PASS (run 21, commit `7647c74`; the project's own bar still has the region density open): the ECO stage has a second round on the first one's routed
 result, the port registers meet the plan's 30 ps after routing, hold repair needs about 3,200 fewer cells, and the
 abstract is a cover that follows from the outline, pins and grid alone, so a clean `make signoff` no longer needs a
 first build to commit it.
@@ -101,7 +101,7 @@ Open:
 
 - The base revision's SIGNOFF PASS on the RTL frozen again comes from a make that rebuilt from the ECO stage in a clone
   whose first make, at `f50f7a4`, had stopped there (run 21); a single `make signoff` from a clean checkout of
-  `7647c74` has not been made. Every stage that it kept printed the figures of run 20's.
+  `7647c74` has not been made. Each stage that it kept had printed run 20's figures in the first make, from the clean checkout.
 - The final revision has not been laid out on the RTL frozen again, so release 1.0's final revision is the latest one
   signed off, and no release has been cut since 1.0. `runs/signoff.csv` holds run 21's base figures and release 1.0's
   final-revision figures.
