@@ -199,9 +199,19 @@ B rebuilt from the ECO stage in the same clone. Every stage that part B
 kept printed run 20's figures, so a clean run of commit 7647c74 is
 expected to give part B's result; it has not been made.
 
-The final revision has not been laid out on this RTL within this run.
-Release 1.0 stays the latest release of both revisions, and no release was
-cut from this run.
+The final revision has not been laid out to the end on this RTL. Part B's
+make went on to it after the base's final stage; its detailed route took
+37 min (25.4 GB), and the ECO stage's first line on the routed final
+revision read no miss before repair:
+
+.. code-block:: text
+
+   eco: before    setup    11.9 ps  hold slow    9.6 typical    7.2 fast    1.5 ps  slew 0.319 ns  misses 0 setup, 0 hold, 0 slew
+   eco: legalized setup    11.9 ps  hold slow    9.6 typical    9.1 fast    5.2 ps  slew 0.256 ns  misses 0 setup, 0 hold, 0 slew
+
+The make was stopped during the first round's route, so these are the ECO
+stage's figures, not sign-off's. Release 1.0 stays the latest release of
+both revisions, and no release was cut from this run.
 
 The corner's region density (57.3%), the register skew (51.3 ps against the
 plan's 30) and finding S3 stay open, as in run 20. The worst hold is +3.7
