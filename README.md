@@ -105,7 +105,7 @@ Open:
 - The final revision has not been laid out on the RTL frozen again to the end, so release 1.0's final revision is the
   latest one signed off, and no release has been cut since 1.0. Run 21's make went on to it and had routed it (ECO
   stage's first line: setup +11.9 ps, hold +1.5 ps at FF, no setup, hold or slew miss, not judged by sign-off) when
-  the session's time ran out, during the ECO stage's route. `runs/signoff.csv` holds run 21's base figures and release 1.0's
+  the make was stopped, during the ECO stage's route. `runs/signoff.csv` holds run 21's base figures and release 1.0's
   final-revision figures.
 - The corner's density is 57.3% against the plan's 50%, because both extractors read the whole window ring and must
   stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
