@@ -263,3 +263,14 @@ The following table lists the runs in order.
      - 9,164 (B, 68,956 cells)
      - B: 51.3
      - B: 6,197
+   * - :doc:`22 <22_clean_signoff>`
+     - 2fc4678 (frozen again), base revision; flow d8348d3, clean checkout
+     - both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS)
+     - +5.2
+     - 0
+     - +3.7, FF, every mode
+     - 0
+     - 0 beyond stock (drc)
+     - 9,164 (68,956 cells)
+     - 51.3
+     - 6,197

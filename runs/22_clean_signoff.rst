@@ -1,0 +1,97 @@
+.. =============================================================================
+.. 22_clean_signoff.rst  One clean make signoff of both revisions
+.. =============================================================================
+
+###############################################
+Run 22: one clean make signoff, both revisions
+###############################################
+
+Run 21 signed off the base revision on the RTL frozen again (commit
+2fc4678), but from a make that had rebuilt from the ECO stage in a clone
+whose first make stopped there. This run repeats the whole build from a
+clean checkout, with no change to the flow.
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS_BESIDE=8`` was started in
+a fresh clone of commit d8348d3 with an empty build folder. Commits after
+7647c74, the flow of run 21's part B, change only documents and run records,
+so the build is the same as part B's. The make built the base revision to
+GDS with both ECO rounds, handed it off and judged it, and then laid out the
+final revision from the base's routed database.
+
+1 Base revision
+===============
+
+Every stage printed run 21's figures. The first ECO round read the routed
+block as in runs 20 and 21, and the second round found the first round's
+result at sign-off's figures:
+
+.. code-block:: text
+
+   eco: before    setup     0.5 ps  hold slow    3.3 typical   -4.3 fast  -10.5 ps  slew 0.323 ns  misses 0 setup, 163 hold, 16 slew
+   eco: legalized setup    10.9 ps  hold slow   10.8 typical    9.1 fast    5.0 ps  slew 0.255 ns  misses 0 setup, 0 hold, 0 slew
+   eco: before    setup    -1.2 ps  hold slow   10.0 typical    7.1 fast    2.2 ps  slew 0.296 ns  misses 2 setup, 0 hold, 0 slew
+   eco: legalized setup    11.8 ps  hold slow   10.0 typical    7.1 fast    5.1 ps  slew 0.256 ns  misses 0 setup, 0 hold, 0 slew
+
+   PASS  slack        54 of 54 items passed, 466 s
+   PASS  drc          3 of 3 items passed, 1023 s
+   SIGNOFF PASS wds: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The routed database before the final stage (``5_route.odb``) and the final
+DEF are byte for byte those of run 21's part B, and every sign-off figure is
+equal. ``--record`` therefore left ``runs/signoff.csv``'s base rows as they
+were. The project's own checks passed (four-state reset, SLVT share 5.02%
+routed and 9.83% synthesized, scan shift through all 16 chains, port-register clocks, and the
+floorplan check's utilization, keep-outs, pin sides, macros and chains),
+except the region density, which stays listed in ``signoff/pending``.
+
+Detailed routing took 47 min at 12 threads, against 34 min in run 21,
+because a second layout job shared the machine for its first 25 min. That
+job was ended by the out-of-memory killer during its own route, and this
+run's results are not affected, since the router repeats itself at a fixed
+thread count.
+
+The following table gives the base revision's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 21, part B (7647c74)
+     - Run 22 (d8348d3, clean)
+   * - Setup at SS (TT, FF)
+     - +5.2 ps (+215.5, +282.9)
+     - +5.2 ps (+215.5, +282.9)
+   * - Hold, worst of every mode (FF, SS, TT)
+     - +3.7 ps (+3.7, +11.0, +9.5)
+     - +3.7 ps (+3.7, +11.0, +9.5)
+   * - Port skew from the mean arrival (sign-off)
+     - 25.5 ps
+     - 25.5 ps
+   * - DMA and array read port registers at SS
+     - 21.9 and 23.2 ps
+     - 21.9 and 23.2 ps
+   * - Register skew at SS
+     - 51.3 ps
+     - 51.3 ps
+   * - Clock slew at TT, data slew
+     - 27.1 ps, 0.268 ns
+     - 27.1 ps, 0.268 ns
+   * - Cells placed, hold cells
+     - 68,956, 6,197
+     - 68,956, 6,197
+   * - Wire length, router violations
+     - 489,159 um, 0
+     - 489,159 um, 0
+   * - IR drop (estimate), power
+     - 2.58%, 126.5 mW
+     - 2.58%, 126.5 mW
+   * - Verdict
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**
+
+2 Final revision
+================
+
+The final revision's layout was still running when this section was
+written.
