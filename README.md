@@ -53,18 +53,18 @@ which first built this release.
 | Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` (frozen outline and pins pass) | `signoff run` |
 
-## Base revision on the RTL frozen again (run 21)
+## Base revision on the RTL frozen again (runs 21 and 22)
 
 Run 21 (`runs/21_base_two_eco_rounds.rst`) laid out the base revision on the RTL frozen again (`2fc4678`) with a
-second ECO round, which repairs the first round's routed result on its extracted parasitics. `make signoff
-SIGNOFF_FLAGS=--record` ran in a fresh clone with an empty build folder at commit `f50f7a4` (part A) and stopped in the
-second round (EST-0104, traced to fillers that the first round's route had connected to the supplies); after the fix it
-ran again in the same clone at commit `7647c74`, the flow of the current commit (part B), rebuilding from the ECO stage.
-Part B's verdict for `wds` is **SIGNOFF PASS**. Run 20 (`runs/20_base_refrozen.rst`) had missed setup by 1.2 ps; run
-21's record traces that to the first round's slew buffer on the offset loop's fan-out, whose wire only the detailed
-route showed. The final revision has not been laid out on this RTL. The following table gives part B's figures beside release 1.0's.
+second ECO round, which repairs the first round's routed result on its extracted parasitics, and reached SIGNOFF PASS
+from a make that had rebuilt from the ECO stage. Run 22 (`runs/22_clean_signoff.rst`) is one unattended `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit `d8348d3` with an empty build folder. Its verdict for `wds` is
+**SIGNOFF PASS**, and its routed database and final DEF are byte for byte those of run 21, so every figure is equal.
+Run 20 (`runs/20_base_refrozen.rst`) had missed setup by 1.2 ps; run 21's record traces that to the first round's
+slew buffer on the offset loop's fan-out, whose wire only the detailed route showed. The following table gives run
+22's figures beside release 1.0's.
 
-| Target | Specification | Base, run 21 part B (`7647c74`) | Base, release 1.0 (run 17) | Source |
+| Target | Specification | Base, run 22 (`d8348d3`, clean make) | Base, release 1.0 (run 17) | Source |
 |---|---|---|---|---|
 | core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +215.5 ps, FF +282.9 ps) | +5.2 ps | sign-off `slack` |
 | Hold in func, shift and capture, SS to FF | no violation | +3.7 ps at the worst (FF, every mode); SS +11.0 ps, TT +9.5 ps | +11.0 ps | sign-off `slack` |
@@ -80,7 +80,7 @@ route showed. The final revision has not been laid out on this RTL. The followin
 | Bench, mutants, coverage | as above | 512, 3 and 10 cycles; 93.3% and 100%; 99.74% and 99.65% | the same | sign-off `bench`, `mutants`, `coverage` |
 | Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
 | Region density | at most 50% a region (plan) | **corner 57.3%** | **57.3%** | floorplan check |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (part B, not a single clean make) | SIGNOFF PASS | `signoff run` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** from one clean make | SIGNOFF PASS | `signoff run` |
 
 ## Status
 
@@ -92,21 +92,17 @@ tile (finding L2) and covers tiles with several bad blocks (finding E1); and rel
 `44292cb`), which one `make signoff` from a clean checkout (run 17) built and judged SIGNOFF PASS for `wds` and
 `wds_int4` in `func`, `shift` and `capture`, and which `signoff run --release` passed too. Since the release, finding
 E2 is fixed (RTL frozen again at `2fc4678`, the check-order run now among the sign-off benches), and the base revision
-on that RTL gets SIGNOFF PASS (run 21, commit `7647c74`; the project's own bar still has the region density open): the ECO stage has a second round on the first one's routed
+on that RTL gets SIGNOFF PASS from one `make signoff` in a clean checkout (run 22, commit `d8348d3`; the project's own bar
+still has the region density open): the ECO stage has a second round on the first one's routed
 result, the port registers meet the plan's 30 ps after routing, hold repair needs about 3,200 fewer cells, and the
 abstract is a cover that follows from the outline, pins and grid alone, so a clean `make signoff` no longer needs a
 first build to commit it.
 
 Open:
 
-- The base revision's SIGNOFF PASS on the RTL frozen again comes from a make that rebuilt from the ECO stage in a clone
-  whose first make, at `f50f7a4`, had stopped there (run 21); a single `make signoff` from a clean checkout of
-  `7647c74` has not been made. Each stage that it kept had printed run 20's figures in the first make, from the clean checkout.
-- The final revision has not been laid out on the RTL frozen again to the end, so release 1.0's final revision is the
-  latest one signed off, and no release has been cut since 1.0. Run 21's make went on to it and had routed it (ECO
-  stage's first line: setup +11.9 ps, hold +1.5 ps at FF, no setup, hold or slew miss, not judged by sign-off) when
-  the make was stopped, during the ECO stage's route. `runs/signoff.csv` holds run 21's base figures and release 1.0's
-  final-revision figures.
+- The final revision has not yet been laid out on the RTL frozen again to the end, so release 1.0's final revision is
+  the latest one signed off, and no release has been cut since 1.0. Run 22's make is laying it out.
+  `runs/signoff.csv` holds run 22's base figures and release 1.0's final-revision figures.
 - The corner's density is 57.3% against the plan's 50%, because both extractors read the whole window ring and must
   stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
   the project's own bar either.
@@ -114,8 +110,8 @@ Open:
   own 5 ps margin. The ECO stage's setup estimate was 6.6 ps (second round) and 12.1 ps (first round) better than
   sign-off. Finding S3 stays open.
 
-The README's figures come from run 17 (release 1.0) and run 21 (commit `7647c74`); later commits add only the run
-records, documents and `signoff/pending`.
+The README's figures come from run 17 (release 1.0, commit `44292cb`) and run 22 (commit `d8348d3`); later commits add
+only the run records and documents.
 
 ## Use
 
