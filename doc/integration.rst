@@ -401,11 +401,12 @@ The RTL was then frozen again to fix finding E2 of Kisangani-WDS Design
 Review, and the base revision was laid out again on it. Run 20 missed
 setup at SS by 1.2 ps on two endpoints; run 21, with a second ECO round,
 passed sign-off in every mode (setup +5.2 ps at SS, hold +3.7 ps at FF),
-and run 22 repeated that result from one ``make signoff`` in a clean
-checkout. The final revision has not yet been laid out on the RTL frozen
-again, and no release has been cut since 1.0. The delivered views are
-therefore those of release 1.0; the base revision's views of run 22 are
-built by ``make handoff`` at commit d8348d3 or later.
+and run 22 built both revisions from one ``make signoff`` in a clean
+checkout and passed sign-off for each in every mode (final revision: setup
++11.2 ps at SS, hold +1.35 ps at FF, outline and pins equal to the base's).
+No release has been cut since 1.0. The delivered views are therefore those
+of release 1.0; the views of run 22 are built by ``make handoff`` at commit
+d8348d3 or later.
 
 The items that rest on estimates or were not checked are listed in the
 following table.

@@ -93,5 +93,97 @@ The following table gives the base revision's figures.
 2 Final revision
 ================
 
-The final revision's layout was still running when this section was
-written.
+The final revision's layout started once the base's final stage had ended
+(01:16) and took the base's outline, pins and macros from its routed
+database. Detailed routing took 46 min (peak 25.5 GB). The first ECO round
+found no miss and repaired the hold at FF to its margin with 39 cells; its
+route took 48 min. The second round read the first round's routed result
+at sign-off's figures, found no miss and kept it, so its route was left
+out:
+
+.. code-block:: text
+
+   eco: before    setup    11.9 ps  hold slow    9.6 typical    7.2 fast    1.5 ps  slew 0.319 ns  misses 0 setup, 0 hold, 0 slew
+   eco: legalized setup    11.9 ps  hold slow    9.6 typical    9.1 fast    5.2 ps  slew 0.256 ns  misses 0 setup, 0 hold, 0 slew
+   eco: before    setup    11.2 ps  hold slow   10.8 typical    9.0 fast    1.4 ps  slew 0.279 ns  misses 0 setup, 0 hold, 0 slew
+   flow: the first ECO round's result has no miss and is kept
+
+   PASS  frozen       3 of 3 items passed, 189 s
+   PASS  slack        54 of 54 items passed, 301 s
+   SIGNOFF PASS wds_int4: 30 passed; not applicable: antenna, levels, faults, record
+
+The ``frozen`` check found the outline and every pin equal to the base
+revision's, and the built abstracts and pin tables of both revisions equal
+the committed ones. The final revision's own checks passed (SLVT 4.62%
+routed and 9.19% synthesized, scan shift through all 16 chains, port-register
+clocks, utilization 46.19%), except the region density, listed in
+``signoff/pending`` (corner 57.6%). ``--record`` wrote the final revision's
+rows of ``runs/signoff.csv``.
+
+The worst hold is +1.35 ps at FF, in every mode. The first round's repair
+estimated +5.2 ps after legalization, and the routed result lost 3.8 ps of
+it; the second round's first line read that figure correctly (+1.4 ps) but
+the flow keeps a result with no miss, even where its hold lies under the
+repair's 5 ps margin. This is listed below as a weakness of the flow.
+
+The following table gives the final revision's figures beside release
+1.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 17 (release 1.0)
+     - Run 22 (d8348d3, clean)
+   * - Setup at SS (TT, FF)
+     - +11.5 ps (+175.5, +257.3)
+     - +11.2 ps (+214.1, +280.4)
+   * - Hold, worst of every mode (FF, SS, TT)
+     - +11.8 ps (+11.8, +24.4, +16.5)
+     - +1.35 ps (+1.35, +11.1, +9.0)
+   * - Port skew from the mean arrival (sign-off)
+     - 34.6 ps
+     - 38.5 ps
+   * - DMA and array read port registers at SS (FF)
+     - 32.2 and 30.4 ps
+     - 24.7 and 23.4 ps (21.6 and 12.7)
+   * - Register skew at SS
+     - 69.8 ps
+     - 69.6 ps
+   * - Clock slew at TT, data slew
+     - 30.6 ps, 0.298 ns
+     - 34.6 ps, 0.279 ns
+   * - Cells synthesized, placed, hold cells
+     - 65,553, 76,907, 9,988
+     - 65,443, 73,407, 6,460
+   * - Wire length, router violations
+     - 528,279 um, 0
+     - 519,344 um, 0
+   * - IR drop (estimate), power
+     - 2.60%, 130.0 mW
+     - 2.59%, 129.7 mW
+   * - Bench: half fill (INT4), read and ingress latency, S3
+     - 512 (512), 3, 11, 42
+     - 512 (512), 3, 11, 42
+   * - Mutants, coverage
+     - 93.3% and 95%; 99.76% and 99.66%
+     - 93.3% and 95%; 99.76% and 99.66%
+   * - Verdict
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**
+
+The picture of the final revision's GDS is ``runs/22_final_routed.png``.
+
+3 Open
+======
+
+- Both revisions' SIGNOFF PASS stands, but the project's own bar keeps the
+  region density open (corner 57.3% base, 57.6% final, against the plan's
+  50%).
+- The final revision's hold at FF is +1.35 ps. The second ECO round is left
+  out where the first round's result has no miss, even with less hold than
+  the repair's margin. A gate that also asks for that margin would have
+  run the second round here.
+- The register skew is 51.3 ps (base) and 69.6 ps (final) against the
+  plan's 30 ps.

@@ -264,13 +264,13 @@ The following table lists the runs in order.
      - B: 51.3
      - B: 6,197
    * - :doc:`22 <22_clean_signoff>`
-     - 2fc4678 (frozen again), base revision; flow d8348d3, clean checkout
-     - both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS)
-     - +5.2
+     - 2fc4678 (frozen again), both revisions; flow d8348d3, clean checkout
+     - both ECO rounds (final revision: second round not needed), GDS, hand-off, full sign-off (SIGNOFF PASS, both)
+     - base +5.2; final +11.2
      - 0
-     - +3.7, FF, every mode
+     - base +3.7, final +1.35, FF, every mode
      - 0
      - 0 beyond stock (drc)
-     - 9,164 (68,956 cells)
-     - 51.3
-     - 6,197
+     - base 9,164 (68,956 cells); final 9,743 (73,407 cells)
+     - base 51.3; final 69.6
+     - base 6,197; final 6,460
