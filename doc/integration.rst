@@ -404,9 +404,8 @@ passed sign-off in every mode (setup +5.2 ps at SS, hold +3.7 ps at FF),
 and run 22 built both revisions from one ``make signoff`` in a clean
 checkout and passed sign-off for each in every mode (final revision: setup
 +11.2 ps at SS, hold +1.35 ps at FF, outline and pins equal to the base's).
-No release has been cut since 1.0. The delivered views are therefore those
-of release 1.0; the views of run 22 are built by ``make handoff`` at commit
-d8348d3 or later.
+Both revisions then passed ``signoff run --release``, and the result is
+release 1.1 (tag v1.1). Its views are built by ``make handoff`` at that tag.
 
 The items that rest on estimates or were not checked are listed in the
 following table.

@@ -175,7 +175,24 @@ The following table gives the final revision's figures beside release
 
 The picture of the final revision's GDS is ``runs/22_final_routed.png``.
 
-3 Open
+3 Release runs
+==============
+
+The run's record and documents were committed (240ab09) and pulled into the
+clone, whose flow and RTL files stayed those of d8348d3. ``signoff run
+--release`` then ran on each revision there, over this run's build, both at
+once with 7 jobs each, from 04:05 to 04:24:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wds: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wds_int4: 31 passed; not applicable: antenna, levels, faults
+
+Commit 240ab09 is tagged v1.1 (release 1.1).
+
+4 Open
 ======
 
 - Both revisions' SIGNOFF PASS stands, but the project's own bar keeps the

@@ -14,9 +14,41 @@ array's sequencer.
 There are two revisions: the base revision, whose RTL is frozen at commit `2fc4678`, and the final revision, which
 adds the INT4 block mode as a patch set in `eco/int4/` on a copy of the frozen RTL, in the same outline with the
 same pins. The RTL was first frozen at two lanes at `2a8291f` (release 1.0), and frozen again at `2fc4678` to fix
-finding E2.
+finding E2 (release 1.1).
 
-## Release 1.0: targets and results
+## Release 1.1: targets and results
+
+Run 22 (`runs/22_clean_signoff.rst`) is one unattended `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
+commit `d8348d3` with an empty build folder. It built both revisions on the RTL frozen again (`2fc4678`) to GDS with
+their ECO stages, handed them off and judged them: **SIGNOFF PASS** for `wds` and for `wds_int4`, in `func`, `shift`
+and `capture`, with the final revision's outline and pins equal to the base's. `signoff run --release` on each, in the same clone at
+`240ab09` (release 1.1, tag `v1.1`), whose RTL and flow are those of `d8348d3`, passed too. The base revision's routed database
+and final DEF are byte for byte those of run 21 (`runs/21_base_two_eco_rounds.rst`), which had first reached this
+result from a make that rebuilt from the ECO stage. Run 20 (`runs/20_base_refrozen.rst`) had missed setup by 1.2 ps;
+run 21's record traces that to the first ECO round's slew buffer on the offset loop's fan-out, whose wire only the
+detailed route showed, and the second ECO round repairs it. The following table gives run 22's figures.
+
+| Target | Specification | Base revision | Final revision | Source |
+|---|---|---|---|---|
+| core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +215.5 ps, FF +282.9 ps) | +11.2 ps (TT +214.1 ps, FF +280.4 ps) | sign-off `slack` |
+| Hold in func, shift and capture, SS to FF | no violation | +3.7 ps at the worst (FF, every mode); SS +11.0 ps, TT +9.5 ps | **+1.35 ps** at the worst (FF, every mode); SS +11.1 ps, TT +9.0 ps | sign-off `slack` |
+| Port budgets | met from the mean clock arrival | pass; port skew 25.5 ps (func at SS 21.2 ps) | pass; port skew 38.5 ps | sign-off `clocks` |
+| Port registers, skew among themselves | 30 ps (plan) | DMA 21.9 ps, array read 23.2 ps at SS (15.4 and 28.3 ps at FF) | DMA 24.7 ps, array read 23.4 ps at SS (21.6 and 12.7 ps at FF) | `make port-clocks` |
+| Register clock skew | 30 ps (plan) | **51.3 ps** | **69.6 ps** | sign-off `clocks`, `make port-clocks` |
+| Clock slew at TT, data slew | 60 ps, 0.32 ns | 27.1 ps, 0.268 ns | 34.6 ps, 0.279 ns | sign-off `clocks`, `electrical` |
+| Flags of a block that fails two checks (finding E2) | the first failing check's alone | length_mismatch alone | the same | error and queued-tile bench, `test=check_order` |
+| Cells synthesized, placed, hold cells | ceiling 98,000 | 61,279, 68,956, 6,197 | 65,443, 73,407, 6,460 | sign-off `size`, `placement` |
+| Wire length, router violations | M2 to M7 | 489,159 um, 0 | 519,344 um, 0 | sign-off `routing` |
+| Static IR drop | at most 3% per rail | 2.58% at 126.5 mW, an estimate | 2.59% at 129.7 mW, an estimate | sign-off `ir` |
+| Utilization of the L core less macros | 43.5% base, about 47% final | 43.36% | 46.19% | floorplan check |
+| SLVT share | at most 35% of cells | 5.02% routed (9.83% synthesized) | 4.62% routed (9.19% synthesized) | `make vt-mix` |
+| Half fill (INT4 tiles), read and ingress latency | 512, 4 and 14 cycles | 512, 3 and 10 cycles | 512 (512), 3 and 11 cycles | sign-off `bench` |
+| Mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 93.3% and 100%; 99.74% and 99.65% | 93.3% and 95%; 99.76% and 99.66% | sign-off `mutants`, `coverage` |
+| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
+| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%** | floorplan check |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (frozen outline and pins pass) | `signoff run` |
+
+## Release 1.0 (run 17)
 
 The figures come from run 17 (`runs/17_release_rebuild.rst`): one unattended `make signoff` in a fresh clone of
 commit `44292cb` (release 1.0, tag `v1.0`) with an empty build folder, which built both revisions to GDS with their
@@ -53,37 +85,6 @@ which first built this release.
 | Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` | **SIGNOFF PASS** from the clean make, and with `--release`, at `44292cb` (frozen outline and pins pass) | `signoff run` |
 
-## Both revisions on the RTL frozen again (run 22)
-
-Run 22 (`runs/22_clean_signoff.rst`) is one unattended `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of
-commit `d8348d3` with an empty build folder. It built both revisions on the RTL frozen again (`2fc4678`) to GDS with
-their ECO stages, handed them off and judged them: **SIGNOFF PASS** for `wds` and for `wds_int4`, in `func`, `shift`
-and `capture`, with the final revision's outline and pins equal to the base's. The base revision's routed database
-and final DEF are byte for byte those of run 21 (`runs/21_base_two_eco_rounds.rst`), which had first reached this
-result from a make that rebuilt from the ECO stage. Run 20 (`runs/20_base_refrozen.rst`) had missed setup by 1.2 ps;
-run 21's record traces that to the first ECO round's slew buffer on the offset loop's fan-out, whose wire only the
-detailed route showed, and the second ECO round repairs it. The following table gives run 22's figures.
-
-| Target | Specification | Base revision | Final revision | Source |
-|---|---|---|---|---|
-| core_clk setup at SS, 5% OCV | 0.937 ns | +5.2 ps (TT +215.5 ps, FF +282.9 ps) | +11.2 ps (TT +214.1 ps, FF +280.4 ps) | sign-off `slack` |
-| Hold in func, shift and capture, SS to FF | no violation | +3.7 ps at the worst (FF, every mode); SS +11.0 ps, TT +9.5 ps | **+1.35 ps** at the worst (FF, every mode); SS +11.1 ps, TT +9.0 ps | sign-off `slack` |
-| Port budgets | met from the mean clock arrival | pass; port skew 25.5 ps (func at SS 21.2 ps) | pass; port skew 38.5 ps | sign-off `clocks` |
-| Port registers, skew among themselves | 30 ps (plan) | DMA 21.9 ps, array read 23.2 ps at SS (15.4 and 28.3 ps at FF) | DMA 24.7 ps, array read 23.4 ps at SS (21.6 and 12.7 ps at FF) | `make port-clocks` |
-| Register clock skew | 30 ps (plan) | **51.3 ps** | **69.6 ps** | sign-off `clocks`, `make port-clocks` |
-| Clock slew at TT, data slew | 60 ps, 0.32 ns | 27.1 ps, 0.268 ns | 34.6 ps, 0.279 ns | sign-off `clocks`, `electrical` |
-| Flags of a block that fails two checks (finding E2) | the first failing check's alone | length_mismatch alone | the same | error and queued-tile bench, `test=check_order` |
-| Cells synthesized, placed, hold cells | ceiling 98,000 | 61,279, 68,956, 6,197 | 65,443, 73,407, 6,460 | sign-off `size`, `placement` |
-| Wire length, router violations | M2 to M7 | 489,159 um, 0 | 519,344 um, 0 | sign-off `routing` |
-| Static IR drop | at most 3% per rail | 2.58% at 126.5 mW, an estimate | 2.59% at 129.7 mW, an estimate | sign-off `ir` |
-| Utilization of the L core less macros | 43.5% base, about 47% final | 43.36% | 46.19% | floorplan check |
-| SLVT share | at most 35% of cells | 5.02% routed (9.83% synthesized) | 4.62% routed (9.19% synthesized) | `make vt-mix` |
-| Half fill (INT4 tiles), read and ingress latency | 512, 4 and 14 cycles | 512, 3 and 10 cycles | 512 (512), 3 and 11 cycles | sign-off `bench` |
-| Mutants, coverage | 85% of 30, 70% of 20 in control; 90% of lines and branches | 93.3% and 100%; 99.74% and 99.65% | 93.3% and 95%; 99.76% and 99.66% | sign-off `mutants`, `coverage` |
-| Scan shift through every chain | all 16 | 16 of 16 | 16 of 16 | `make scan-shift` |
-| Region density | at most 50% a region (plan) | **corner 57.3%** | **corner 57.6%** | floorplan check |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** (frozen outline and pins pass) | `signoff run` |
-
 ## Status
 
 Closed: two lanes (`LANES` = 2) set by the sizing rule, with the bench passing at two, three and four lanes; the
@@ -95,15 +96,13 @@ tile (finding L2) and covers tiles with several bad blocks (finding E1); and rel
 `wds_int4` in `func`, `shift` and `capture`, and which `signoff run --release` passed too. Since the release, finding
 E2 is fixed (RTL frozen again at `2fc4678`, the check-order run now among the sign-off benches), and both revisions on
 that RTL get SIGNOFF PASS from one `make signoff` in a clean checkout (run 22, commit `d8348d3`), with the final
-revision in the base's outline and pins: the ECO stage has a second round on the first one's routed result, the port
+revision in the base's outline and pins, and with `signoff run --release` (release 1.1, tag `v1.1`, commit `240ab09`): the ECO stage has a second round on the first one's routed result, the port
 registers meet the plan's 30 ps after routing, hold repair needs about 3,200 fewer cells, and the abstract is a cover
 that follows from the outline, pins and grid alone, so a clean `make signoff` no longer needs a first build to commit
 it. The project's own bar still has the region density open.
 
 Open:
 
-- No release has been cut since 1.0, so release 1.0's views are the delivered ones. Run 22's views are built by
-  `make handoff` at `d8348d3` or later.
 - The corner's density is 57.3% (final revision 57.6%) against the plan's 50%, because both extractors read the whole window ring and must
   stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
   the project's own bar either.
@@ -112,8 +111,8 @@ Open:
   where the first round's result has no miss, even with less hold than that margin, as in the final revision. The ECO stage's setup estimate was 6.6 ps (second round) and 12.1 ps (first round) better than
   sign-off. Finding S3 stays open.
 
-The README's figures come from run 17 (release 1.0, commit `44292cb`) and run 22 (commit `d8348d3`); later commits add
-only the run records and documents.
+The README's figures come from run 22 (release 1.1, built at commit `d8348d3`, tagged at `240ab09`) and run 17 (release
+1.0, commit `44292cb`); later commits add only the run records and documents.
 
 ## Use
 
