@@ -9,7 +9,7 @@ SIGNOFF_INT4 = signoff run signoff/wds_int4.toml
 JOBS    ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks int4-own-checks signoff signoff-base signoff-final handoff handoff-int4 \
+.PHONY: all vectors model-test bench bench-lanes bench-int4 mutants coverage ci test early own-checks int4-own-checks int4-xcheck signoff signoff-base signoff-final handoff handoff-int4 \
 	handoff-update-base handoff-update-int4 clean
 
 all: flow-final
@@ -58,7 +58,7 @@ coverage:
 early: flow-global-place
 	$(SIGNOFF) --early $(FLOW_ODB)/3_3_place_gp.odb -j $(JOBS) --out build/signoff/early
 
-ci: model-test bench bench-lanes bench-int4 xcheck mutants coverage flow-check early
+ci: model-test bench bench-lanes bench-int4 xcheck int4-xcheck abstract-check mutants coverage flow-check early
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -86,10 +86,14 @@ signoff-final: handoff-int4
 		$(MAKE) --no-print-directory -k int4-own-checks; checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
-# The final revision's layout checks read its own build folder.
+# The final revision's checks read its patched RTL and its own build folder.
 int4-own-checks: int4-src
 	$(MAKE) CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks \
-		CHECKS_UTILIZATION="--utilization 47 --tolerance 1.0" vt-mix scan-shift port-clocks floorplan-check
+		XCHECK_DESIGN=eco/int4/design.json CHECKS_UTILIZATION="--utilization 47 --tolerance 1.0" \
+		xcheck vt-mix scan-shift port-clocks floorplan-check
+
+int4-xcheck: int4-src
+	$(MAKE) --no-print-directory CHECKS_BUILD=build/int4/checks XCHECK_DESIGN=eco/int4/design.json xcheck
 
 # ------------------------------------------------------------------------------
 # Hand-off

@@ -222,6 +222,7 @@ HANDOFF_ORFS = $(ORFS) run NUM_CORES=4 WDS_SCAN_FREE=0 \
 # hold a $$, but only inside their braces.
 HANDOFF_UNRESOLVED = (^|[[;])[[:space:]]*(source|set|proc|if|foreach|expr)[[:space:]]|(^|[[:space:]])[$$]|\{\*\}|[$$](::)?env|mean_clock_arrival|at_mean_arrival
 
+# The abstract is held to the L and the notch pins as soon as it is written.
 # Each mode's constraints are written in a session with every corner loaded,
 # and each corner's timing view in a session of its own. The platform's
 # extraction rules hold one corner only, so the final report's SPEF serves
@@ -229,6 +230,7 @@ HANDOFF_UNRESOLVED = (^|[[;])[[:space:]]*(source|set|proc|if|foreach|expr)[[:spa
 flow-handoff: flow-final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
 	$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl RUN_LOG_NAME_STEM=7_handoff
+	python3 scripts/check_abstract.py --lef $(HANDOFF_DIR)/wds.lef --floorplan flow/floorplan.py
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ORFS) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
 		RUN_LOG_NAME_STEM=7_handoff_$(mode) CORNERS="$(HANDOFF_CORNERS)" \
 		WDS_HANDOFF_SDC=$(CURDIR)/constraints/$(mode).sdc &&) true

@@ -11,15 +11,29 @@ read_db $::env(WDS_HANDOFF_ODB)
 # ------------------------------------------------------------------------------
 
 # The tool's obstructions trace the routed shapes, so every layout change
-# changed the committed abstract. Its obstructions are replaced by a cover:
-# each layer up to the supply straps' is obstructed over the whole bounding
-# box except the pin shapes, and the layers above keep the floorplan's notch
-# obstruction alone. The abstract then follows only from the outline, the
-# pins and the grid.
+# changed the committed abstract. They are replaced by a cover of the L: each
+# layer up to the supply straps' is obstructed over the die less the notch
+# and the pin shapes, so that the notch pins can be reached from the notch on
+# their own layers. The notch's blockage and obstructions serve only the
+# block's own tools, which work in the bounding box, and are not written. An
+# OVERLAP shape gives the L. The abstract then follows only from the outline
+# and the pins.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set top_covered [[[ord::get_db_tech] findLayer M8] getRoutingLevel]
+
+set notches {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend notches [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set notches [lsort -unique $notches]
+if {[llength $notches] != 1} { error "handoff: expected the notch as one hard blockage, found [llength $notches]" }
+set notch [lindex $notches 0]
+lassign $notch notch_x0 notch_y0 notch_x1 notch_y1
+if {$notch_x1 != [$die xMax] || $notch_y1 != [$die yMax]} { error "handoff: the notch $notch is not at the die's northeast corner" }
 
 proc cover_rects {die holes} {
   set ys [list [$die yMin] [$die yMax]]
@@ -76,30 +90,27 @@ puts $lef [string range $text 0 [expr {$obs - 1}]]
 puts $lef "  OBS"
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
-  set boxes {}
-  if {[$layer getRoutingLevel] <= $top_covered} {
-    set holes {}
-    foreach bterm [$block getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[$box getTechLayer] eq $layer} { lappend holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-        }
+  if {[$layer getRoutingLevel] > $top_covered} continue
+  set holes [list $notch]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} { lappend holes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
       }
     }
-    set boxes [cover_rects $die $holes]
-  } else {
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      if {[$box getTechLayer] eq $layer} { lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-    }
-    set boxes [lsort -unique $boxes]
   }
-  if {![llength $boxes]} continue
   puts $lef "    LAYER [$layer getName] ;"
-  foreach box $boxes {
+  foreach box [cover_rects $die $holes] {
     puts $lef [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {double($value) / $micron}}]]
   }
 }
+
+# The L, counter-clockwise from the origin. A reader whose technology LEF has
+# no OVERLAP layer skips it, so it comes last.
+set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMin] [$die xMax] $notch_y0 \
+  $notch_x0 $notch_y0 $notch_x0 [$die yMax] [$die xMin] [$die yMax]]
+puts $lef "    LAYER OVERLAP ;"
+puts $lef [format "     POLYGON  %s ;" [join [lmap value $outline {format %.3f [expr {double($value) / $micron}]}]]]
 puts $lef "  END"
 puts $lef "END wds"
 puts $lef "END LIBRARY"

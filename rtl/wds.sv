@@ -410,6 +410,7 @@ module wds
   logic [HALVES-1:0]          status_owners;
   logic                       status_idle;
   logic                       status_delivered;
+  logic                       status_valid;
 
   wds_cdc cdc (
     .core_clk          (core_clk),
@@ -429,7 +430,8 @@ module wds
     .status_tiles      (status_tiles),
     .status_owners     (status_owners),
     .status_idle       (status_idle),
-    .status_delivered  (status_delivered)
+    .status_delivered  (status_delivered),
+    .status_valid      (status_valid)
   );
 
   wds_regs regs (
@@ -449,7 +451,8 @@ module wds
     .status_tiles     (status_tiles),
     .status_owners    (status_owners),
     .status_idle      (status_idle),
-    .status_delivered (status_delivered)
+    .status_delivered (status_delivered),
+    .status_valid     (status_valid)
   );
 
 endmodule

@@ -23,7 +23,8 @@ module wds_cdc
   output logic [TILE_COUNT_BITS-1:0] status_tiles,
   output logic [HALVES-1:0]          status_owners,
   output logic                       status_idle,
-  output logic                       status_delivered
+  output logic                       status_delivered,
+  output logic                       status_valid
 );
 
   // Both crossings are a request toggle with held data and an acknowledge
@@ -153,9 +154,12 @@ module wds_cdc
 
   assign status_arrived = status_request_synced != status_seen;
 
+  // The copies read as cleared until the first snapshot after the reset
+  // arrives, so status_valid holds the register port until then.
   always_ff @(posedge cfg_clk) begin
     if (cfg_xing_reset) begin
       status_seen      <= 1'b0;
+      status_valid     <= 1'b0;
       status_error     <= '0;
       status_tiles     <= '0;
       status_owners    <= '0;
@@ -163,6 +167,7 @@ module wds_cdc
       status_delivered <= 1'b0;
     end else begin
       status_seen  <= status_request_synced;
+      status_valid <= status_valid || status_arrived;
       status_error <= status_arrived ? status_held[STATUS_BITS-1 -: ERROR_BITS] : '0;
       if (status_arrived) begin
         {status_tiles, status_owners, status_idle, status_delivered} <= status_held[STATUS_BITS-ERROR_BITS-1:0];

@@ -23,7 +23,8 @@ module wds_regs
   input  logic [TILE_COUNT_BITS-1:0] status_tiles,
   input  logic [HALVES-1:0]          status_owners,
   input  logic                       status_idle,
-  input  logic                       status_delivered
+  input  logic                       status_delivered,
+  input  logic                       status_valid
 );
 
   // ===========================================================================
@@ -43,8 +44,9 @@ module wds_regs
   logic [CTRL_DATA_BITS-1:0] read_data;
 
   // The cycle that drives ctrl_ack ignores the request, which the requester
-  // drops only after it has seen the ack.
-  assign request       = ctrl_req && !ctrl_ack && !control_wait && !xing_reset;
+  // drops only after it has seen the ack. After a reset, requests wait for
+  // the first status snapshot.
+  assign request       = ctrl_req && !ctrl_ack && !control_wait && !xing_reset && status_valid;
 
   assign select_id     = ctrl_addr[CTRL_ADDR_BITS-1:2] == ADDR_ID[CTRL_ADDR_BITS-1:2];
   assign select_ctrl   = ctrl_addr[CTRL_ADDR_BITS-1:2] == ADDR_CTRL[CTRL_ADDR_BITS-1:2];

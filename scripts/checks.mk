@@ -6,7 +6,7 @@ PYTHON         ?= python3
 CHECKS_BUILD   ?= build/checks
 CHECKS_RESULTS  = $(or $(FLOW_ODB),build/flow/results/asap7/wds/base)
 
-.PHONY: own-checks xcheck vt-mix scan-shift port-clocks floorplan-check
+.PHONY: own-checks xcheck vt-mix scan-shift port-clocks floorplan-check abstract-check
 
 own-checks: xcheck vt-mix scan-shift port-clocks floorplan-check
 
@@ -14,8 +14,11 @@ own-checks: xcheck vt-mix scan-shift port-clocks floorplan-check
 # Outputs after reset, four-state
 # ------------------------------------------------------------------------------
 
+XCHECK_DESIGN ?= design.json
+
 xcheck:
-	$(PYTHON) scripts/xcheck/xcheck.py --out $(CHECKS_BUILD)/xcheck --figure $(CHECKS_BUILD)/xcheck.txt
+	$(PYTHON) scripts/xcheck/xcheck.py --design $(XCHECK_DESIGN) --out $(CHECKS_BUILD)/xcheck \
+		--figure $(CHECKS_BUILD)/xcheck.txt
 
 # ------------------------------------------------------------------------------
 # Threshold-voltage mix
@@ -74,3 +77,14 @@ floorplan-check:
 	openroad -no_splash -no_init -exit -python scripts/check_floorplan.py --placed $(CHECKS_RESULTS)/3_place.odb \
 		--netlist $(CHECKS_RESULTS)/1_synth.odb --config flow/config.mk --floorplan flow/floorplan.py \
 		$(CHECKS_UTILIZATION)
+
+# ------------------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------------------
+
+# The committed abstracts of both revisions; make handoff checks each one
+# that it builds.
+ABSTRACT_LEFS ?= handoff/base/wds.lef handoff/int4/wds.lef
+
+abstract-check:
+	$(foreach lef,$(ABSTRACT_LEFS),$(PYTHON) scripts/check_abstract.py --lef $(lef) --floorplan flow/floorplan.py &&) true

@@ -21,6 +21,13 @@ top      = "wds_queue_error_tb"
 files    = ["tb/wds_queue_error_tb.sv"]
 plusargs = ["+test=bad_blocks", "+test=bad_blocks +seed=2", "+test=check_order", "+test=queued_tiles"]
 
+# TILES and STATUS read in the first cycle after each reset alone. The main
+# bench already has the twelve runs that the sign-off command allows.
+[[extra_bench]]
+top      = "wds_tb"
+files    = ["tb/wds_tb.sv"]
+plusargs = ["+test=reset_read"]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

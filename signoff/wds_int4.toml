@@ -29,6 +29,13 @@ files    = ["build/int4/src/tb/wds_queue_error_tb.sv"]
 plusargs = ["+test=bad_blocks +cases=build/int4/src/tests/cases/", "+test=bad_blocks +seed=2 +cases=build/int4/src/tests/cases/",
             "+test=check_order +cases=build/int4/src/tests/cases/", "+test=queued_tiles +cases=build/int4/src/tests/cases/"]
 
+# TILES and STATUS read in the first cycle after each reset alone. The main
+# bench already has the twelve runs that the sign-off command allows.
+[[extra_bench]]
+top      = "wds_tb"
+files    = ["build/int4/src/tb/wds_tb.sv"]
+plusargs = ["+test=reset_read +cases=build/int4/src/tests/cases/"]
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------

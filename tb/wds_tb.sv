@@ -30,6 +30,7 @@ module wds_tb;
   localparam int          READ_ACK_MAX     = 3;
   localparam int          CTRL_ACK_MIN     = 3;
   localparam int          CTRL_ACK_MAX     = 12;
+  localparam int          RESET_ACK_MAX    = 6;
   localparam int          ERROR_WAIT_CFG   = 20;
   localparam int          HANG_CYCLES      = 5000;
   localparam int          CREDIT_BYPASS    = 3;
@@ -130,6 +131,7 @@ module wds_tb;
   // ===========================================================================
 
   string       test;
+  string       vectors;
   int          seed;
   realtime     core_half_ns;
   bit          armed;
@@ -208,9 +210,9 @@ module wds_tb;
     int    segment;
     for (int i = 0; i < MAX_BEATS; i++) beat_mem[i] = '0;
     for (int i = 0; i < MAX_TILES * TILE_RECORD; i++) tile_mem[i] = '0;
-    path = {"tests/cases/", test, "_beats.hex"};
+    path = {"tests/cases/", vectors, "_beats.hex"};
     $readmemh(path, beat_mem);
-    path = {"tests/cases/", test, "_tiles.hex"};
+    path = {"tests/cases/", vectors, "_tiles.hex"};
     $readmemh(path, tile_mem);
 
     // Beats and segments
@@ -787,6 +789,7 @@ module wds_tb;
   logic [31:0]   ctrl_result_data    [int];
   bit            ctrl_result_aborted [int];
   bit            first_access;
+  logic [11:0]   first_access_addr;
   int            first_access_id;
   bit            core_rst_seen;
   int            ctrl_wait_cycles;
@@ -797,6 +800,11 @@ module wds_tb;
   bit            ctrl_ack_previous;
   int            core_low_cfg_cycles;
   int            ctrl_write_latency;
+  bit            ctrl_after_reset;
+  realtime       reset_rise_ns;
+  int            reset_ack_cycles;
+
+  always @(posedge cfg_rst_n or posedge core_rst_n) reset_rise_ns = $realtime;
 
   function automatic void ctrl_drive_idle();
     ctrl_req = 1'b0;
@@ -825,6 +833,7 @@ module wds_tb;
     ctrl_state = CTRL_WAIT;
     ctrl_wait_cycles = 0;
     ctrl_saw_reset = (core_rst_n !== 1'b1);
+    ctrl_after_reset = $realtime - reset_rise_ns < RESET_ACK_MAX * 2.0 * CFG_HALF_NS;
   endfunction
 
   function automatic void cfg_step();
@@ -864,7 +873,7 @@ module wds_tb;
     if ((cfg_low_cycles > 0 || (core_rst_seen && core_rst_n === 1'b1)) && first_access && ctrl_state == CTRL_IDLE) begin
       ctrl_request_t request;
       request.we = 1'b0;
-      request.addr = ADDR_CTRL;
+      request.addr = first_access_addr;
       request.wdata = 32'h0;
       request.hold = 1'($urandom);
       request.id = ++ctrl_next_id;
@@ -888,11 +897,19 @@ module wds_tb;
         if (core_rst_n !== 1'b1) ctrl_saw_reset = 1'b1;
         if (ctrl_ack === 1'b1) begin
           is_ctrl_write = ctrl_current.we && ctrl_current.addr[11:2] == ADDR_CTRL[11:2];
+          if (ctrl_after_reset)
+            reset_ack_cycles = int'($ceil(($realtime - CFG_HALF_NS - reset_rise_ns) / (2.0 * CFG_HALF_NS)));
           if (!ctrl_saw_reset) begin
             if (is_ctrl_write) begin
               if (ctrl_wait_cycles > CTRL_ACK_MAX) fail($sformatf("CTRL write acknowledged after %0d cycles", ctrl_wait_cycles));
               if (ctrl_wait_cycles < CTRL_ACK_MIN) fail($sformatf("CTRL write acknowledged after %0d cycles, before a round trip", ctrl_wait_cycles));
               if (ctrl_wait_cycles > ctrl_write_latency) ctrl_write_latency = ctrl_wait_cycles;
+            end else if (ctrl_after_reset) begin
+              // After a reset the port samples a request only once a snapshot
+              // taken after the reset has arrived, so it is timed from the rise
+              if (ctrl_wait_cycles > READ_ACK_MAX && reset_ack_cycles > RESET_ACK_MAX)
+                fail($sformatf("register access acknowledged %0d cycles after a reset pin rose, limit %0d",
+                               reset_ack_cycles, RESET_ACK_MAX));
             end else begin
               if (ctrl_wait_cycles > READ_ACK_MAX) fail($sformatf("register access acknowledged after %0d cycles", ctrl_wait_cycles));
               if (ctrl_wait_cycles > ctrl_ack_max) ctrl_ack_max = ctrl_wait_cycles;
@@ -1173,6 +1190,15 @@ module wds_tb;
     cfg_rst_n = 1'b0;
     #(length);
     cfg_rst_n = 1'b1;
+  endtask
+
+  // The stream restarts at the given segment, which is released later
+  task automatic core_reset_restart(input realtime length, input int segment);
+    core_rst_n = 1'b0;
+    #(length / 2.0);
+    restart_at(segment);
+    #(length / 2.0);
+    core_rst_n = 1'b1;
   endtask
 
   task automatic wait_credits(input int count);
@@ -1754,6 +1780,109 @@ module wds_tb;
     pass();
   endtask
 
+  // Owners at some time in a window
+  function automatic bit owners_between(input logic [1:0] seen, input realtime oldest, input realtime newest);
+    realtime ended;
+    for (int i = 0; i < owner_since.size(); i++) begin
+      ended = (i + 1 < owner_since.size()) ? owner_since[i + 1] : $realtime;
+      if (owner_value[i] === seen && owner_since[i] < newest && ended > oldest) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // One reset pin pulsed, then a read in the first cycle after it rises
+  task automatic reset_read(input bit core, input logic [11:0] addr, input int segment, input string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    realtime     acked;
+    realtime     oldest;
+    realtime     newest;
+    if (beat_ptr != beat_limit) fail({what, ": beats left to send before the reset"});
+    core_wait($urandom_range(40));
+    first_access_addr = addr;
+    first_access = 1'b1;
+    if (core) core_reset_restart(RESET_MIN_NS, segment);
+    else cfg_reset_pulse(RESET_MIN_NS);
+    wait (first_access_id != 0 && ctrl_done_id >= first_access_id);
+    first_access = 1'b0;
+    if (ctrl_result_aborted[first_access_id]) fail({what, ": first access aborted"});
+    data = ctrl_result_data[first_access_id];
+    first_access_id = 0;
+    $display("reset_read: ack after %0d cfg_clk cycles, %s", reset_ack_cycles, what);
+    if (reset_ack_cycles > RESET_ACK_MAX)
+      fail($sformatf("%s: acknowledged %0d cfg_clk cycles after the reset pin rose, limit %0d", what,
+                     reset_ack_cycles, RESET_ACK_MAX));
+
+    // Core state 2 to 16 cycles before the acknowledge, since the reset for core_rst_n
+    acked = $realtime - CFG_HALF_NS;
+    newest = acked - SNAPSHOT_MIN_CFG * 2.0 * CFG_HALF_NS;
+    oldest = acked - SNAPSHOT_MAX_CFG * 2.0 * CFG_HALF_NS;
+    if (core && oldest < reset_rise_ns) oldest = reset_rise_ns;
+    if (addr == ADDR_TILES) begin
+      expected = 32'(seg_end_tile[released_segment] - tiles_base);
+      if (data !== expected) fail($sformatf("%s: TILES reads %0d, the core has written %0d", what, data, expected));
+    end else begin
+      // No beat is sampled here and a core reset empties the core, so it stays
+      // idle. The window covers the clearing of delivered and its redelivery,
+      // so either value of that bit is right.
+      if (data[31:4] !== '0) fail($sformatf("%s: STATUS reserved bits %h", what, data));
+      if (data[2] !== 1'b1) fail($sformatf("%s: STATUS %h, idle 0 while the core is idle", what, data));
+      if (!owners_between(data[1:0], oldest, newest))
+        fail($sformatf("%s: STATUS owners %b were not the core's within the window", what, data[1:0]));
+    end
+  endtask
+
+  task automatic settle_status(input logic [31:0] expected, input string what);
+    wait_credits(CREDITS);
+    reg_poll(ADDR_STATUS, 32'hFFFF_FFFF, expected, 32, {what, ": STATUS"});
+    expect_tiles(what);
+  endtask
+
+  // TILES and STATUS in the first cycle after each reset alone
+  task automatic run_reset_read();
+    logic [31:0] held;
+    ready_mode = READY_DELAYED;
+    ready_delay_max = 4;
+    release_delay_max = 2;
+    initial_reset();
+
+    // Five tiles as one set, read and released
+    release_through(0);
+    wait_idle("first set");
+    expect_tiles("first set");
+
+    // cfg_rst_n alone, the streamer owning both halves
+    reset_read(1'b0, ADDR_TILES, 0, "TILES after cfg_rst_n");
+    settle_status(STATUS_QUIET, "after cfg_rst_n");
+    reset_read(1'b0, ADDR_STATUS, 0, "STATUS after cfg_rst_n");
+    settle_status(STATUS_QUIET, "after cfg_rst_n");
+
+    // core_rst_n alone, nothing sent after it
+    reset_read(1'b1, ADDR_TILES, 1, "TILES after core_rst_n");
+    settle_status(STATUS_QUIET, "after core_rst_n");
+    reset_read(1'b1, ADDR_STATUS, 1, "STATUS after core_rst_n");
+    settle_status(STATUS_QUIET, "after core_rst_n");
+
+    // The sequencer holding the next set's half
+    seq_hold = 1'b1;
+    release_through(1);
+    wait (owned[0] || owned[1]);
+    held = STATUS_QUIET | {30'h0, owned[1], owned[0]};
+    settle_status(held, "half held");
+    reset_read(1'b0, ADDR_STATUS, 0, "STATUS after cfg_rst_n, half held");
+    settle_status(held, "half held after cfg_rst_n");
+    reset_read(1'b0, ADDR_TILES, 0, "TILES after cfg_rst_n, half held");
+    settle_status(held, "half held after cfg_rst_n");
+    reset_read(1'b1, ADDR_STATUS, 3, "STATUS after core_rst_n, half held");
+    seq_hold = 1'b0;
+    settle_status(STATUS_QUIET, "half returned by core_rst_n");
+
+    release_through(3);
+    wait_checked(3);
+    quiet_checks("reset_read");
+    pass();
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1852,6 +1981,7 @@ module wds_tb;
     ctrl_next_id = 0;
     ctrl_done_id = 0;
     first_access = 1'b0;
+    first_access_addr = ADDR_CTRL;
     first_access_id = 0;
     core_rst_seen = 1'b0;
     ctrl_wait_cycles = 0;
@@ -1862,6 +1992,9 @@ module wds_tb;
     ctrl_ack_previous = 1'b0;
     core_low_cfg_cycles = 0;
     ctrl_write_latency = 0;
+    ctrl_after_reset = 1'b0;
+    reset_rise_ns = 0.0;
+    reset_ack_cycles = 0;
     tiles_base = 0;
     released_segment = 0;
     sequencer_reset();
@@ -1871,6 +2004,8 @@ module wds_tb;
   initial begin : main
     initialize();
     if (!$value$plusargs("test=%s", test)) test = "workload";
+    // reset_read runs on the five-tile sets of both_resets
+    vectors = (test == "reset_read") ? "both_resets" : test;
     load_vectors();
     start_clocks();
     case (test)
@@ -1883,6 +2018,7 @@ module wds_tb;
       "core_reset":   run_core_reset();
       "cfg_reset":    run_cfg_reset();
       "both_resets":  run_both_resets();
+      "reset_read":   run_reset_read();
       "test_mode":    run_test_mode();
       default:        fail({"unknown test ", test});
     endcase
