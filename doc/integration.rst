@@ -58,17 +58,21 @@ derivation are given in Kisangani-WDS Specification, section 6.1, and the LEF
 abstract of each hand-off gives the exact outline in block coordinates, with
 the origin at the southwest corner of the die. The notch is at the northeast.
 
-The notch holds no rows, cells, wires or supply grid of the block. Chip wires
-cross the block only on M9 and above, because the block uses M1 to M7 for
-signals and M8 for its supply straps. If a tool cannot carry a polygonal
-outline, the abstract is the bounding box with the notch covered by placement
-and routing blockages on every layer, and the notch is then stated in the
-abstract.
+The notch holds no rows, cells, wires or supply grid of the block, and the
+abstract obstructs nothing in it, so the sequencer can be placed there. Chip
+wires cross the L only on M9 and above, because the block uses M1 to M7 for
+signals and M8 for its supply straps. The abstract's SIZE is the bounding box
+(226.152 x 189.540 um), and an OVERLAP polygon gives the L. The ASAP7
+technology LEF leaves the OVERLAP layer out, so a reader with that file skips
+the polygon with a warning (ODB-0176 in OpenROAD), and the chip's technology
+LEF must define ``LAYER OVERLAP TYPE OVERLAP`` for a placer to see the L. The
+obstructions give the L on M1 to M8 either way.
 
 The pins on the notch edges are drawn on those edges, on routing tracks of
-their layers. Inside the block the notch holds a hard placement blockage and
-an obstruction on every routing layer, because global placement and routing
-work in the bounding box.
+their layers, and are reached from the notch. Inside the block the notch
+holds a hard placement blockage and an obstruction on every routing layer,
+because the block's own placement and routing work in the bounding box.
+Neither is written into the abstract.
 
 4 Pins
 ======
@@ -158,18 +162,25 @@ The chip provides the clocks and resets listed in the following table.
      - Active low, asynchronous. At least 20 ns low (4 ``cfg_clk`` or 22
        ``core_clk`` cycles), with both clocks running. The DMA's credit
        counter and the sequencer's view of the halves must be reset with it.
+       The DMA samples the first credit after a reset between 15 and 28
+       ``core_clk`` edges after the later reset pin rises. Its credit
+       counter must count from 15 edges after ``core_rst_n`` rises.
    * - ``cfg_rst_n``
      - Active low, asynchronous. At least 20 ns low, with both clocks
        running. It resets CTRL, and with it ``int4_enable`` in the final
        revision.
    * - ``test_mode``
      - Static. Low in operation. High in scan, where it opens the clock
-       gates and passes the reset pins straight to the registers.
+       gates and passes the reset pins straight to the registers. In
+       capture, ``core_clk`` and ``cfg_clk`` are pulsed one at a time, never
+       on the same tester cycle, because the paths between them are not
+       checked for hold in the test modes.
    * - ``scan_en``
      - Shift enable, low in operation
 
 Either reset may be applied alone or both together, at any time relative to
-either clock. The minimum length of 20 ns holds in every case, and a shorter
+either clock. At power-up both pins are held low together for at least
+20 ns. The minimum length of 20 ns holds in every case, and a shorter
 pulse is not allowed, because it may reset one domain only in part. The
 length is derived in Kisangani-WDS Specification, section 8.3. What a reset
 does at each port is given in Kisangani-WDS Interface, section 10.
@@ -181,8 +192,8 @@ The reordering DMA must follow the credit protocol of Kisangani-WDS
 Interface, section 4. Its credit counter starts at zero, is reset with
 ``core_rst_n`` and stays at zero through that reset. It sends a beat only
 against a credit that it holds. The block returns 128 credits after a reset,
-once the control value has reached the core, so the DMA sees no credit for a
-few cycles after the reset ends. The DMA marks each tile with ``dma_sot``
+once the control value has reached the core, so the DMA samples no credit
+before the 15th ``core_clk`` edge after the later reset pin rises (section 6). The DMA marks each tile with ``dma_sot``
 and ``dma_eot``, and the last tile of a weight set with ``dma_last`` on its
 ``dma_eot`` beat. Full throughput needs tiles of at most 13 payload beats,
 sent one beat a cycle.
@@ -378,16 +389,17 @@ the following table, and the exact file list is given by the Makefile.
    * - Pin table
      - Every pin shape with its layer and place (section 4)
 
-The abstract obstructs M1 to M8 over the whole bounding box, notch included,
-except the pin shapes, and M9 and Pad over the notch. Chip wires therefore
-cross the block on M9 and above only. The 783 signal pins on the west and
-south edges are reached from outside the bounding box on their own layers,
-and the supply straps from M9. The 125 pins on the notch edges face the
-notch, which the abstract obstructs, so a chip flow that places the
-sequencer there must carry the polygonal outline of section 3. Because the
-obstruction follows only from the outline, the pins and the grid, the
-abstract is the same for both revisions and for every route of them, and
-the committed abstract can be compared with each new build.
+The abstract obstructs M1 to M8 over the L, except the pin shapes, and
+nothing in the notch or above M8. An OVERLAP polygon gives the L (section 3).
+Chip wires therefore cross the L on M9 and above only, and the notch is free
+on every layer. The 783 signal pins on the west and south edges are reached
+from outside the bounding box on their own layers, and the supply straps
+from M9. The 125 pins on the notch edges are reached from the notch on their
+own layers. ``make handoff`` holds each abstract that it writes to these
+rules (``scripts/check_abstract.py``), and ``make ci`` holds the committed
+ones. Because the obstruction follows only from the outline and the pins,
+the abstract is the same for both revisions and for every route of them,
+and the committed abstract can be compared with each new build.
 
 12 Verification state and limits
 ================================

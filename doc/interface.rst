@@ -247,7 +247,7 @@ time relative to either clock. It must stay low for at least 20 ns, which is
 4 ``cfg_clk`` cycles or 22 ``core_clk`` cycles, alone or together with the
 other reset. The derivation is given in Kisangani-WDS Specification,
 section 8.3. A shorter pulse may reset one domain only in part and is not
-allowed.
+allowed. At power-up both pins are held low together for at least 20 ns.
 
 The core is in reset while the synchronized ``core_rst_n`` is low, from one
 to three ``core_clk`` cycles after the pin falls until one to three cycles
@@ -286,12 +286,16 @@ beat only while the counter is above zero. The counter is reset to zero with
 ``core_rst_n`` and stays at zero while that reset is low.
 
 After a reset, once the control value has reached the core, the block
-returns 128 initial credits, one a cycle. After that it returns one credit
+returns 128 initial credits, one a cycle. The DMA samples the first credit
+after a reset between 15 and 28 ``core_clk`` edges after the later reset pin
+rises. Its credit counter must count from 15 edges after ``core_rst_n``
+rises. Kisangani-WDS Specification, section 8.3, derives both figures. After that it returns one credit
 for each FIFO entry freed and one for each beat that bypassed the FIFO.
 Credits that fall due while credits are withheld (section 10) are counted
 and returned afterwards, one a cycle. No credit is lost. The DMA's counter
 plus the beats whose credits are still to come never exceeds 128. When the
-core is idle and no credit is withheld, the DMA's counter returns to 128.
+core is idle (STATUS ``idle``, section 8.2) and no credit is withheld, the
+DMA's counter returns to 128.
 
 A credit falls due on the edge on which its beat bypasses the FIFO or leaves
 it, and beats do so in the order in which they were sent. ``dma_credit`` is
@@ -446,8 +450,14 @@ Let R be the ``cfg_clk`` edge that samples the request.
   acknowledge. The next request can therefore be sampled on edge R+2 at the
   earliest.
 * No request is sampled while the crossings are in reset, which is while
-  either domain is in reset (section 10). A request held through a reset is
-  sampled after it.
+  either domain is in reset (section 10), nor until the first status
+  snapshot taken after the reset has arrived. A request held through a
+  reset is acknowledged at most 7 ``cfg_clk`` cycles after the later reset
+  pin rises, and a CTRL write at most 13. The requester then samples
+  ``ctrl_ack`` high on the seventh (13th) ``cfg_clk`` edge after the rise at
+  the latest. Kisangani-WDS Specification, section 8.3, derives both figures. The
+  bench sees the acknowledge of a read rise on the fourth or fifth edge
+  after the rise (``test=reset_read``).
 
 ``ctrl_addr`` is a byte address, and ``ctrl_addr[1:0]`` are ignored. Every
 other address bit is decoded. An unmapped address reads zero and ignores
@@ -526,7 +536,9 @@ core. Their fields are given in the following table.
    * - STATUS
      - 2
      - ``idle``
-     - 1 when the FIFO, the queues and the pipeline are empty
+     - 1 when no beat, tile header or block is in the FIFO, the header
+       store, the queues or the pipeline. A half waiting for its fill
+       handshake does not count.
    * - STATUS
      - 3
      - ``delivered``
@@ -549,11 +561,14 @@ core. Their fields are given in the following table.
 
 STATUS, TILES and the error events are sent from the core in a repeating
 snapshot. A read returns the latest snapshot to arrive, which shows the
-core's state of at most 16 ``cfg_clk`` cycles before the acknowledge.
+core's state of at most 16 ``cfg_clk`` cycles before the acknowledge. After
+a reset no request is served before the first snapshot taken after the reset
+has arrived (section 8.1), so a read never returns state from before a core
+reset or the copies that the crossing reset clears.
 
 An error event of bits 0 to 2 is set in ERROR at most 16 ``cfg_clk`` cycles
 after the bank write of the block concerned. Every event is set at most 16
-``cfg_clk`` cycles after the core has become idle. A write of 1 to an ERROR
+``cfg_clk`` cycles after the core has become idle (STATUS ``idle``). A write of 1 to an ERROR
 bit clears it on edge R. An event that a snapshot sets on edge R itself
 leaves the bit set, because the event wins over the clear, and one that
 arrives after R sets it again.
@@ -654,8 +669,8 @@ first. Code and length are checked at issue, and run overflow and the
 lengths of zero-run and bitmap blocks two edges later in the lane. No check
 of a later block depends on the blocks before it. The flags of a tile
 therefore hold the flags of every bad block that it received. A bad block
-that is not wholly received before an early ``dma_eot`` is written as zeros
-and sets no flag. Events of other kinds in the same tile set their flags
+that is not wholly received before an early ``dma_eot``, or before the
+``dma_sot`` that cuts its tile, is written as zeros and sets no flag. Events of other kinds in the same tile set their flags
 together with those of its bad blocks, for example ``early_eot`` and
 ``reserved_code`` for a bad block received before the early end, and the
 zeros then start at the first bad block.
@@ -693,12 +708,13 @@ behave as the following table gives.
      - Used
    * - ``ctrl_*``
      - No acknowledge (the crossings are in reset)
-     - Served once both domains are out of reset
+     - Served once both domains are out of reset and the first status
+       snapshot after the reset has arrived (section 8.1)
 
 A ``core_rst_n`` pulse alone empties the FIFO and flushes the pipeline. Blocks
 in flight are lost and their half is not handed over. Both halves return to
 the streamer, and the sequencer must reset its own view of the halves with
-``core_rst_n``. TILES reads zero once a snapshot has arrived after the reset.
+``core_rst_n``. TILES reads zero after the reset.
 CTRL and ERROR keep their values, and errors of blocks lost in flight are not
 reported. After both domains are out of reset, CTRL is sent to the core once,
 and only then do the 128 credits start. The first tile is therefore decoded
@@ -707,7 +723,8 @@ with the current CTRL value, which in the final revision includes
 
 A ``cfg_rst_n`` pulse alone resets CTRL to 0x0000_0001 and ERROR to 0, and
 holds the control port without acknowledge until both domains are out of
-reset. The core's copy of the control value takes its reset value
+reset and a snapshot has arrived. STATUS and TILES then read the core's
+state, which the pulse does not change. The core's copy of the control value takes its reset value
 (``enable`` = 1, and ``int4_enable`` = 0 in the final revision) as soon as
 the crossing reset reaches the core, so a core that was stopped resumes
 decoding the beats in its FIFO. Tiles whose first beat was sampled earlier
@@ -798,8 +815,11 @@ the following table gives.
      - Zero, whether it is ignored or served, because no half is owned by the
        sequencer
    * - A control request in the first cycle after a reset pin rises
-     - Held without acknowledge until both domains are out of reset, then
-       served
+     - Held without acknowledge until both domains are out of reset and the
+       first status snapshot after the reset has arrived, then served. It is
+       acknowledged at most 7 ``cfg_clk`` cycles after the later reset pin
+       rises, and a CTRL write at most 13 (section 8.1). A read of STATUS or
+       TILES returns the core's state after the reset.
    * - Each malformed tile
      - As section 9 gives, followed by the next tile decoded normally
 

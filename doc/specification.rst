@@ -626,7 +626,9 @@ placement. Pins on the notch edges are drawn on their edges by the database
 scripts, on a routing track of their layer, because the pin placer moved them
 out to the bounding box. The notch also holds a hard placement blockage and
 an obstruction on every routing layer, because global placement and routing
-work in the bounding box (runs 02 and 03).
+work in the bounding box (runs 02 and 03). The hand-off abstract carries
+neither, and gives the L as an OVERLAP shape (Kisangani-WDS Integration,
+section 3).
 
 6.2 Regions
 -----------
@@ -967,6 +969,37 @@ edges. If the core reset were carried through extra register stages, each
 stage would delay both ends of its reset alike. The cfg bound above would then
 grow by ``Tc`` a stage, and at most seven stages would fit in 20 ns. The cfg
 reset has no such stage. Both clocks must run during a reset.
+
+The first control access and the first credit after a reset are bounded in
+the same terms. Edges are counted from the later pin's rise, so that edge
+``n`` of a clock of period ``T`` falls between ``(n - 1)T`` and ``nT`` after
+it. Each synchronizer is allowed its third edge.
+
+* Control request. The core end of the crossings leaves reset after
+  ``core_clk`` edge 3 at the latest and takes its first status snapshot on
+  the next edge, at most ``4Tc`` = 3.75 ns after the rise. The cfg end leaves
+  reset after ``cfg_clk`` edge 3 at the latest. The snapshot's toggle has
+  passed the cfg synchronizer by the third ``cfg_clk`` edge after it, edge 4,
+  and the snapshot is loaded on edge 5. The register port samples no request
+  before that load, so a request held through the reset is sampled on edge 6
+  and the requester samples ``ctrl_ack`` on edge 7. The bound is therefore
+  7 ``cfg_clk`` cycles. With synchronizers that settle in two edges, the
+  acknowledge rises on edge 4 or 5.
+* CTRL write. The cfg end sends the control value that CTRL holds on its
+  first edge out of reset, edge 4 at the latest. The core loads it within
+  ``4Tc``, less than one ``cfg_clk`` period, and its acknowledge toggle has
+  passed the cfg synchronizer after edge 7. The written value, sampled on
+  edge 6, is therefore sent on edge 8, and its acknowledge has returned after
+  edge 11. ``ctrl_ack`` rises on edge 12, and the requester samples it on
+  edge 13. The bound is therefore 13 ``cfg_clk`` cycles.
+* First credit. The cfg end sends the control value on ``cfg_clk`` edge 3 or
+  4, between 10 and 20 ns after the rise. The first ``core_clk`` edge after
+  the send is edge 11 at the earliest, because ``11Tc`` = 10.3 ns, and edge
+  23 at the latest, because ``22Tc`` = 20.6 ns. The core loads the value two or three edges after that one,
+  which enables the credits. ``dma_credit`` rises on the next edge, and the
+  DMA samples it on the edge after. The DMA therefore samples the first
+  credit between ``core_clk`` edges 15 and 28 after the later pin rises, and
+  its counter must count from edge 15 after ``core_rst_n`` rises.
 
 9 Clock-domain crossings
 ========================
