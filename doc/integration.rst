@@ -407,17 +407,17 @@ and the committed abstract can be compared with each new build.
 Both revisions pass their testbench on the RTL at two lanes. The base
 revision's bench is ``make bench`` and the final revision's is
 ``make bench-int4``, and their measured figures are listed in Kisangani-WDS
-Interface, section 12. Release 1.0 laid out both revisions at two lanes and
-passed sign-off in every mode (runs 16 and 17), with the views of section 11.
-The RTL was then frozen again to fix finding E2 of Kisangani-WDS Design
-Review, and the base revision was laid out again on it. Run 20 missed
-setup at SS by 1.2 ps on two endpoints; run 21, with a second ECO round,
-passed sign-off in every mode (setup +5.2 ps at SS, hold +3.7 ps at FF),
-and run 22 built both revisions from one ``make signoff`` in a clean
-checkout and passed sign-off for each in every mode (final revision: setup
-+11.2 ps at SS, hold +1.35 ps at FF, outline and pins equal to the base's).
-Both revisions then passed ``signoff run --release``, and the result is
-release 1.1 (tag v1.1). Its views are built by ``make handoff`` at that tag.
+Interface, section 12. The RTL is frozen at commit 76bf7b3, where the
+register port serves no request after a reset before a status snapshot
+taken after the reset has arrived, and where the abstract has the L
+outline of section 3. Run 23 built the base revision on it from one
+``make signoff`` in a clean checkout and passed sign-off in every mode
+(setup +18.6 ps at SS, hold +1.31 ps at FF), with the views of section 11.
+The final revision's sign-off on that commit is open. Its last verdict,
+SIGNOFF PASS in run 22 (release 1.1, tag v1.1), is for the RTL before the
+register-port fix and for the previous abstract, which covered the notch.
+Releases 1.0 (tag v1.0) and 1.1 passed ``signoff run --release`` for both
+revisions.
 
 The items that rest on estimates or were not checked are listed in the
 following table.

@@ -274,3 +274,14 @@ The following table lists the runs in order.
      - base 9,164 (68,956 cells); final 9,743 (73,407 cells)
      - base 51.3; final 69.6
      - base 6,197; final 6,460
+   * - :doc:`23 <23_reset_read_abstract>`
+     - 76bf7b3 (frozen again: register port after a reset), both revisions, clean checkout
+     - base: both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS); final: under way when recorded
+     - base +18.6
+     - 0
+     - base +1.31, FF, every mode
+     - 0
+     - 0 beyond stock (drc)
+     - base 9,314 (70,547 cells)
+     - base 88.3
+     - base 6,684

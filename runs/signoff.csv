@@ -3,19 +3,19 @@ wds,bench_half_fill_cycles,512
 wds,bench_ingress_latency_cycles,10
 wds,bench_ingress_queued_latency_cycles,41
 wds,bench_read_latency_cycles,3
-wds,cell_area_um2,9163.75
+wds,cell_area_um2,9313.53
 wds,core_area_um2,41087.7
 wds,die_area_um2,42864.9
 wds,excepted_endpoints,300
 wds,exceptions,33
-wds,hold_slack_ns,0.003724
+wds,hold_slack_ns,0.001312
 wds,max_delays_ns,0.937
 wds,period_ns,0.937
-wds,power_mw,126.548
-wds,setup_slack_ns,0.005207
-wds,synth_cells,61279
-wds,timed_endpoints,59468
-wds,wire_length_um,489159
+wds,power_mw,126.773
+wds,setup_slack_ns,0.018638
+wds,synth_cells,61997
+wds,timed_endpoints,59474
+wds,wire_length_um,497322
 wds_int4,bench_half_fill_cycles,512
 wds_int4,bench_ingress_latency_cycles,11
 wds_int4,bench_ingress_queued_latency_cycles,42
