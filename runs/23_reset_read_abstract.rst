@@ -143,10 +143,33 @@ The picture of the base revision's GDS is ``runs/23_base_routed.png``.
 ================
 
 The final revision's layout started at 18:02 from the base's routed
-database, and was still running when this record was written.
+database and took its outline, pins and macros from it (908 pins, 12
+macros). Detailed routing took 60 min (26.8 GB at the peak). The first ECO
+round repaired two setup misses, and its routed result still missed setup
+by 4.5 ps on one endpoint, so the second round repaired that and routed
+again from 20:42:
+
+.. code-block:: text
+
+   eco: before    setup    -9.9 ps  hold slow   16.0 typical   11.7 fast    3.8 ps  slew 0.286 ns  misses 2 setup, 0 hold, 0 slew
+   eco: legalized setup    15.3 ps  hold slow   16.0 typical   11.7 fast    5.4 ps  slew 0.255 ns  misses 0 setup, 0 hold, 0 slew
+   eco: before    setup    -4.5 ps  hold slow   16.4 typical   12.0 fast    2.0 ps  slew 0.271 ns  misses 1 setup, 0 hold, 0 slew
+   eco: legalized setup    11.5 ps  hold slow   16.4 typical   12.0 fast    5.9 ps  slew 0.254 ns  misses 0 setup, 0 hold, 0 slew
+
+The second round's route, the final stage, the hand-off and the sign-off of
+the final revision could not end before the working session did, so the
+final revision has no sign-off verdict on 76bf7b3 from this run, and its
+own checks (the four-state check on its RTL among them) were not run on its
+layout. On the RTL alone, its bench, its ``test=reset_read`` run in the
+coverage check, its four-state check (0 unknown samples) and the check of
+its committed abstract passed at 76bf7b3. The build keeps every stage
+through the first ECO round, so ``make signoff`` in the same clone repeats
+only the second round and what follows.
 
 4 Open
 ======
+
+- The final revision on 76bf7b3 is not signed off (section 3).
 
 - The base revision's hold at FF is +1.31 ps, under the ECO stage's 5 ps
   margin: the second round's estimate lost 3.9 ps in its route. The register

@@ -276,7 +276,7 @@ The following table lists the runs in order.
      - base 6,197; final 6,460
    * - :doc:`23 <23_reset_read_abstract>`
      - 76bf7b3 (frozen again: register port after a reset), both revisions, clean checkout
-     - base: both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS); final: under way when recorded
+     - base: both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS); final: second ECO round (setup -4.5 before it), not signed off
      - base +18.6
      - 0
      - base +1.31, FF, every mode

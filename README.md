@@ -23,8 +23,9 @@ outline with the notch free on every layer.
 Run 23 (`runs/23_reset_read_abstract.rst`) is one unattended `make signoff SIGNOFF_FLAGS=--record` in a fresh
 clone of commit `76bf7b3` with an empty build folder. It built the base revision to GDS with both ECO rounds,
 handed it off and judged it: **SIGNOFF PASS** for `wds` in `func`, `shift` and `capture`, and the project's own
-checks passed except the region density. The final revision's layout on `76bf7b3` was still running when these
-figures were committed, so the final revision is not signed off on the mended RTL and abstract. Its column gives
+checks passed except the region density. The final revision's layout on `76bf7b3` reached its second ECO round
+(setup -4.5 ps on one endpoint before it), which could not be routed and judged within the run's session, so the
+final revision is not signed off on the mended RTL and abstract. Its column gives
 run 22 (release 1.1, RTL `2fc4678`, previous abstract), except where it names `76bf7b3`.
 
 | Target | Specification | Base revision, run 23 | Final revision, run 22 | Source |
@@ -64,8 +65,9 @@ SIGNOFF PASS from one clean `make signoff` (run 23).
 
 Open:
 
-- The final revision on `76bf7b3` has no sign-off verdict yet. Its bench, four-state check and committed abstract
-  pass, and its layout was under way in run 23 when these figures were committed.
+- The final revision on `76bf7b3` has no sign-off verdict. Its bench, `test=reset_read`, four-state check and
+  committed abstract pass. In run 23 its layout reached the second ECO round, whose route, hand-off and sign-off
+  did not end within the session (`runs/23_reset_read_abstract.rst`, section 3).
 - The corner's density is 57.6% against the plan's 50%, because both extractors read the whole window ring and must
   stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
   the project's own bar either.
