@@ -668,7 +668,8 @@ that is wholly received sets its own flag as well, at any distance from the
 first. Code and length are checked at issue, and run overflow and the
 lengths of zero-run and bitmap blocks two edges later in the lane. No check
 of a later block depends on the blocks before it. The flags of a tile
-therefore hold the flags of every bad block that it received. A bad block
+therefore hold the flags of every bad block that it received, except events
+that a reset clears before they reach ERROR (section 10). A bad block
 that is not wholly received before an early ``dma_eot``, or before the
 ``dma_sot`` that cuts its tile, is written as zeros and sets no flag. Events of other kinds in the same tile set their flags
 together with those of its bad blocks, for example ``early_eot`` and
@@ -723,7 +724,10 @@ with the current CTRL value, which in the final revision includes
 
 A ``cfg_rst_n`` pulse alone resets CTRL to 0x0000_0001 and ERROR to 0, and
 holds the control port without acknowledge until both domains are out of
-reset and a snapshot has arrived. STATUS and TILES then read the core's
+reset and a snapshot has arrived. Error events that the core raises while the
+crossings are in reset, and those not yet carried across when that reset
+began, are cleared with it and never set ERROR, although the core keeps
+decoding. STATUS and TILES then read the core's
 state, which the pulse does not change. The core's copy of the control value takes its reset value
 (``enable`` = 1, and ``int4_enable`` = 0 in the final revision) as soon as
 the crossing reset reaches the core, so a core that was stopped resumes
