@@ -88,7 +88,7 @@ signoff-final: handoff-int4
 
 # The final revision's checks read its patched RTL and its own build folder.
 int4-own-checks: int4-src
-	$(MAKE) CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks \
+	$(MAKE) CHECKS_RESULTS=$(INT4_BUILD)/results/asap7/wds/base CHECKS_BUILD=build/int4/checks CHECKS_REVISION=int4 \
 		XCHECK_DESIGN=eco/int4/design.json CHECKS_UTILIZATION="--utilization 47 --tolerance 1.0" \
 		xcheck vt-mix scan-shift port-clocks floorplan-check
 

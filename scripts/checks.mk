@@ -40,6 +40,7 @@ vt-mix:
 
 # The routed database is read with its extracted parasitics, the tree's
 # database with the placement estimate.
+CHECKS_REVISION ?= $(or $(FLOW_REVISION),base)
 PORT_CLOCKS_ODB  = $(lastword $(wildcard $(addprefix $(CHECKS_RESULTS)/,4_cts.odb 5_1_grt.odb 6_final.odb)))
 PORT_CLOCKS_SPEF = $(if $(filter %6_final.odb,$(PORT_CLOCKS_ODB)),$(CHECKS_RESULTS)/6_final.spef)
 
@@ -48,7 +49,8 @@ port-clocks:
 	mkdir -p $(CHECKS_BUILD)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/port_clocks.tcl RUN_LOG_NAME_STEM=7_port_clocks WDS_SCAN_FREE=0 \
 		WDS_CLOCKS_ODB=$(abspath $(PORT_CLOCKS_ODB)) WDS_CLOCKS_SPEF=$(if $(PORT_CLOCKS_SPEF),$(abspath $(PORT_CLOCKS_SPEF))) \
-		WDS_CLOCKS_SDC=$(CURDIR)/constraints/func.sdc WDS_CLOCKS_FIGURE=$(abspath $(CHECKS_BUILD))/port_clocks.txt
+		WDS_CLOCKS_SDC=$(CURDIR)/constraints/func.sdc WDS_CLOCKS_FIGURE=$(abspath $(CHECKS_BUILD))/port_clocks.txt \
+		WDS_CLOCKS_REVISION=$(CHECKS_REVISION)
 
 # ------------------------------------------------------------------------------
 # Scan shift

@@ -6,7 +6,8 @@
 # with WDS_CLOCKS_ODB, WDS_CLOCKS_SDC and WDS_CLOCKS_FIGURE set, and
 # WDS_CLOCKS_SPEF to read extracted parasitics in place of the estimate from
 # global or placement routes. WDS_CLOCKS_SKEW_PS sets the skew budget within
-# an interface.
+# an interface, and WDS_CLOCKS_REVISION names the revision (base or int4)
+# whose row in signoff/pending the verdict reads.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WDS_CLOCKS_ODB)
@@ -152,24 +153,28 @@ foreach {name clock patterns} $interfaces {
   }
 }
 
-# A miss listed in signoff/pending is open, not failed. A listed row with no
-# miss under it must go, so it fails.
+# A miss listed in signoff/pending under port_clocks/REVISION is open, not
+# failed. A listed row with no miss under it must go, so it fails.
+set revision base
+if {[info exists ::env(WDS_CLOCKS_REVISION)] && $::env(WDS_CLOCKS_REVISION) ne ""} {
+  set revision $::env(WDS_CLOCKS_REVISION)
+}
 set listed 0
 set pending [file normalize [file join [file dirname [info script]] .. signoff pending]]
 if {[file exists $pending]} {
   set handle [open $pending]
   foreach row [split [read $handle] "\n"] {
-    if {[regexp {^(\S+)} $row -> key] && $key eq "port_clocks"} { set listed 1 }
+    if {[regexp {^(\S+)} $row -> key] && $key eq "port_clocks/$revision"} { set listed 1 }
   }
   close $handle
 }
 
 if {$misses && $listed} {
-  wds_line $figure "port_clocks verdict open $misses (listed in signoff/pending)"
+  wds_line $figure "port_clocks verdict open $misses (listed in signoff/pending as port_clocks/$revision)"
 } elseif {$misses} {
   wds_line $figure "port_clocks verdict fail $misses"
 } elseif {$listed} {
-  wds_line $figure "port_clocks verdict fail: no miss, so its row in signoff/pending must go"
+  wds_line $figure "port_clocks verdict fail: no miss, so its row port_clocks/$revision in signoff/pending must go"
 } else {
   wds_line $figure "port_clocks verdict pass"
 }
