@@ -410,14 +410,16 @@ revision's bench is ``make bench`` and the final revision's is
 Interface, section 12. The RTL is frozen at commit 76bf7b3, where the
 register port serves no request after a reset before a status snapshot
 taken after the reset has arrived, and where the abstract has the L
-outline of section 3. Run 23 built the base revision on it from one
-``make signoff`` in a clean checkout and passed sign-off in every mode
-(setup +18.6 ps at SS, hold +1.31 ps at FF), with the views of section 11.
-The final revision's sign-off on that commit is open. Its last verdict,
-SIGNOFF PASS in run 22 (release 1.1, tag v1.1), is for the RTL before the
-register-port fix and for the previous abstract, which covered the notch.
-Releases 1.0 (tag v1.0) and 1.1 passed ``signoff run --release`` for both
-revisions.
+outline of section 3. Run 23 built both revisions on it from an empty
+build folder, the final revision's last stages in a second session, and
+both passed sign-off in every mode with the views of section 11:
+the base revision with setup +18.6 ps at SS and hold +1.31 ps at FF, and the
+final revision with setup +10.0 ps at SS and hold +3.66 ps at FF. In the
+final revision the array read port registers spread over 30.4 ps against
+the plan's 30 ps, while their offsets from the mean arrival, which the port
+budgets of section 10 count, are met. Releases 1.0 (tag v1.0) and 1.1 passed
+``signoff run --release`` for both revisions; both came before the
+register-port fix and carry the abstract that covered the notch.
 
 The items that rest on estimates or were not checked are listed in the
 following table.

@@ -10,7 +10,9 @@ Two defects were found in both delivered revisions. A control read served
 right after a reset returned the cfg-side copies of STATUS and TILES as the
 crossing reset had cleared them, and the hand-off abstract obstructed the
 notch on every layer. Commit 76bf7b3 mends both and freezes the RTL again,
-and this run builds both revisions from it with one clean ``make signoff``.
+and this run builds both revisions from it, from a fresh clone and an
+empty build folder, with ``make signoff``. The final revision's last stages
+ran in a second session on the same build folder (section 3).
 
 1 Causes and fixes
 ==================
@@ -147,7 +149,7 @@ database and took its outline, pins and macros from it (908 pins, 12
 macros). Detailed routing took 60 min (26.8 GB at the peak). The first ECO
 round repaired two setup misses, and its routed result still missed setup
 by 4.5 ps on one endpoint, so the second round repaired that and routed
-again from 20:42:
+again:
 
 .. code-block:: text
 
@@ -156,21 +158,119 @@ again from 20:42:
    eco: before    setup    -4.5 ps  hold slow   16.4 typical   12.0 fast    2.0 ps  slew 0.271 ns  misses 1 setup, 0 hold, 0 slew
    eco: legalized setup    11.5 ps  hold slow   16.4 typical   12.0 fast    5.9 ps  slew 0.254 ns  misses 0 setup, 0 hold, 0 slew
 
-The second round's route, the final stage, the hand-off and the sign-off of
-the final revision could not end before the working session did, so the
-final revision has no sign-off verdict on 76bf7b3 from this run, and its
-own checks (the four-state check on its RTL among them) were not run on its
-layout. On the RTL alone, its bench, its ``test=reset_read`` run in the
-coverage check, its four-state check (0 unknown samples) and the check of
-its committed abstract passed at 76bf7b3. The build keeps every stage
-through the first ECO round, so ``make signoff`` in the same clone repeats
-only the second round and what follows.
+The first session ended during the second round's route. The build folder
+survived, and in the next session
+``make signoff-final SIGNOFF_FLAGS=--record`` was run in a new clone of
+commit d9d596a, which changes only records and documents after 76bf7b3,
+with the same build folder. The content stamps left every stage up to the
+first ECO round as it was. The base's final stage merged its GDS again from
+the same DEF, which is not a sign-off input of the final revision. The
+second round repeated its repair with the same lines as above (46 nets
+routed again), and its route took 60 min (25.1 GB at the peak, 0 router
+violations). The final stage, the hand-off and sign-off followed; the built
+abstract and pin table equal the committed ones, and the abstract check
+passed on the built abstract:
+
+.. code-block:: text
+
+   PASS  notch_free     no obstruction in the notch
+   PASS  overlap        OVERLAP 32872.185 um2 in 1 shapes, L 32872.185 um2
+   PASS  notch_pins     125 pins on the notch edges reachable from the notch
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 181 s
+   PASS  slack        54 of 54 items passed, 274 s
+   PASS  gatesim      24 of 24 items passed, 1070 s
+   PASS  drc          3 of 3 items passed, 1255 s
+   PASS  mutants      2 of 2 items passed, 1300 s
+   SIGNOFF PASS wds_int4: 30 passed; not applicable: antenna, levels, faults, record
+
+The second round estimated +11.5 ps of setup and +5.9 ps of hold at FF, and
+sign-off measured +10.0 and +3.66 ps.
+
+The project's own checks passed (four-state reset on the final revision's
+RTL: 0 unknown samples, 0 errors; SLVT 4.20% routed and 8.97% synthesized;
+scan shift through all 16 chains) except two. The region density (corner
+57.7%) stays listed. The port-register clock check failed on the array read
+port registers, which spread over 30.4 ps at SS and at FF against the plan's
+30 ps:
+
+.. code-block:: text
+
+   port_clocks dma slow registers 261 insertion_mean_ps 311.4 offset_ps 21.0 limit_ps 46.9 skew_ps 19.4 budget_ps 30 pass
+   port_clocks read slow registers 523 insertion_mean_ps 298.4 offset_ps 24.4 limit_ps 46.9 skew_ps 30.4 budget_ps 30 fail
+   port_clocks read fast registers 523 insertion_mean_ps 170.5 offset_ps 19.0 limit_ps 46.9 skew_ps 30.4 budget_ps 30 fail
+
+The latest is ``buffer.read_zero`` (323.0 ps at SS, 193.4 ps at FF), 1.2 ps
+behind ``buffer.read_half`` and ``buffer.read_valid`` on the same leaf
+buffer, and the earliest are column output registers behind the column
+clock gates (292.6 ps at SS, 163.1 ps at FF). The offsets from the mean
+arrival, which sign-off's port budgets judge, pass. A change to the clock
+tree would need another ECO route, which removes and routes every signal
+wire again, so it was not tried. The miss is listed in ``signoff/pending``
+as ``port_clocks/int4``; commit 7c6ece0 keys that row by revision, since
+a plain row would fail the base revision's check, which has no miss. At
+7c6ece0, ``make int4-own-checks`` in the same clone ends with the
+port-register check open as listed and exit status 0. The check was seen
+to fail with the row named for the base revision (no miss there) and with
+no row for the final revision.
+
+The following table gives the final revision's figures beside run 22's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 22 (2fc4678)
+     - Run 23 (76bf7b3)
+   * - Setup at SS (TT, FF)
+     - +11.2 ps (+214.1, +280.4)
+     - +10.0 ps (+204.7, +271.9)
+   * - Hold, worst of every mode (FF, SS, TT)
+     - +1.35 ps at FF
+     - +3.66 ps (+3.66, +16.2, +11.7)
+   * - Port skew from the mean arrival (worst mode)
+     - 38.5 ps
+     - 24.4 ps (func at SS)
+   * - DMA and array read port registers at SS
+     - 24.7 and 23.4 ps
+     - 19.4 and **30.4** ps
+   * - Register skew at SS
+     - 69.6 ps
+     - 64.1 ps
+   * - Clock slew at TT, data slew
+     - 34.6 ps, 0.279 ns
+     - 34.3 ps, 0.271 ns
+   * - Cells synthesized, placed, hold cells
+     - 65,443, 73,407, 6,460
+     - 65,517, 73,385, 6,360
+   * - Cell area, wire length, router violations
+     - 9,743 um2, 519,344 um, 0
+     - 9,711 um2, 520,791 um, 0
+   * - IR drop (estimate), power
+     - 2.59%, 129.7 mW
+     - 2.59%, 129.5 mW
+   * - Bench: half fill (INT4), read and ingress latency, S3
+     - 512 (512), 3, 11, 42
+     - 512 (512), 3, 11, 42
+   * - Mutants, coverage
+     - 93.3% and 95%; 99.76% and 99.66%
+     - 93.3% and 95%; 99.76% and 99.66%
+   * - Verdict
+     - SIGNOFF PASS
+     - **SIGNOFF PASS**
+
+The picture of the final revision's GDS is ``runs/23_final_routed.png``.
+``runs/signoff.csv`` holds both revisions' recorded figures from this run.
 
 4 Open
 ======
 
-- The final revision on 76bf7b3 is not signed off (section 3).
-
+- The final revision's array read port registers spread over 30.4 ps
+  against the plan's 30 ps (section 3, listed).
+- The final revision was not built in one uninterrupted make: its second
+  ECO round and what follows ran in a second session on the same build
+  folder (section 3).
 - The base revision's hold at FF is +1.31 ps, under the ECO stage's 5 ps
   margin: the second round's estimate lost 3.9 ps in its route. The register
   skew rose from 51.3 to 88.3 ps against the plan's 30 ps.

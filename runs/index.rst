@@ -275,13 +275,13 @@ The following table lists the runs in order.
      - base 51.3; final 69.6
      - base 6,197; final 6,460
    * - :doc:`23 <23_reset_read_abstract>`
-     - 76bf7b3 (frozen again: register port after a reset), both revisions, clean checkout
-     - base: both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS); final: second ECO round (setup -4.5 before it), not signed off
-     - base +18.6
+     - 76bf7b3 (frozen again: register port after a reset), both revisions, clean checkout; final revision's second ECO round onward in a second session on the same build
+     - both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS, both); final revision's read port registers 30.4 ps against the plan's 30 (listed)
+     - base +18.6; final +10.0
      - 0
-     - base +1.31, FF, every mode
+     - base +1.31, final +3.66, FF, every mode
      - 0
      - 0 beyond stock (drc)
-     - base 9,314 (70,547 cells)
-     - base 88.3
-     - base 6,684
+     - base 9,314 (70,547 cells); final 9,711 (73,385 cells)
+     - base 88.3; final 64.1
+     - base 6,684; final 6,360

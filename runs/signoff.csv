@@ -21,16 +21,16 @@ wds_int4,bench_ingress_latency_cycles,11
 wds_int4,bench_ingress_queued_latency_cycles,42
 wds_int4,bench_int4_half_fill_cycles,512
 wds_int4,bench_read_latency_cycles,3
-wds_int4,cell_area_um2,9743.49
+wds_int4,cell_area_um2,9710.85
 wds_int4,core_area_um2,41087.7
 wds_int4,die_area_um2,42864.9
 wds_int4,excepted_endpoints,306
 wds_int4,exceptions,33
-wds_int4,hold_slack_ns,0.00135
+wds_int4,hold_slack_ns,0.003657
 wds_int4,max_delays_ns,0.937
 wds_int4,period_ns,0.937
-wds_int4,power_mw,129.702
-wds_int4,setup_slack_ns,0.011242
-wds_int4,synth_cells,65443
-wds_int4,timed_endpoints,62102
-wds_int4,wire_length_um,519344
+wds_int4,power_mw,129.511
+wds_int4,setup_slack_ns,0.009973
+wds_int4,synth_cells,65517
+wds_int4,timed_endpoints,62108
+wds_int4,wire_length_um,520791
