@@ -417,9 +417,10 @@ the base revision with setup +18.6 ps at SS and hold +1.31 ps at FF, and the
 final revision with setup +10.0 ps at SS and hold +3.66 ps at FF. In the
 final revision the array read port registers spread over 30.4 ps against
 the plan's 30 ps, while their offsets from the mean arrival, which the port
-budgets of section 10 count, are met. Releases 1.0 (tag v1.0) and 1.1 passed
-``signoff run --release`` for both revisions; both came before the
-register-port fix and carry the abstract that covered the notch.
+budgets of section 10 count, are met. Release 1.2 (tag v1.2) is that build,
+and ``signoff run --release`` passed for both revisions on it. Releases 1.0
+(tag v1.0) and 1.1 came before the register-port fix and carry the abstract
+that covered the notch.
 
 The items that rest on estimates or were not checked are listed in the
 following table.

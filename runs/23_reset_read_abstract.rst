@@ -263,6 +263,21 @@ The following table gives the final revision's figures beside run 22's.
 The picture of the final revision's GDS is ``runs/23_final_routed.png``.
 ``runs/signoff.csv`` holds both revisions' recorded figures from this run.
 
+Release 1.2 (tag v1.2) is commit 624ae17, which holds these records. In the
+same clone at 624ae17 and over this run's build, ``signoff run --release``
+ran for both revisions side by side (six and three jobs, beside CI):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wds: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  frozen       3 of 3 items passed, 190 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wds_int4: 31 passed; not applicable: antenna, levels, faults
+
+CI (``.ci/run`` with an empty HOME) passed at 7c6ece0 in 25 min 6 s at six
+jobs.
+
 4 Open
 ======
 

@@ -276,7 +276,7 @@ The following table lists the runs in order.
      - base 6,197; final 6,460
    * - :doc:`23 <23_reset_read_abstract>`
      - 76bf7b3 (frozen again: register port after a reset), both revisions, clean checkout; final revision's second ECO round onward in a second session on the same build
-     - both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS, both); final revision's read port registers 30.4 ps against the plan's 30 (listed)
+     - both ECO rounds, GDS, hand-off, full sign-off (SIGNOFF PASS, both), release 1.2 (signoff run --release at 624ae17); final revision's read port registers 30.4 ps against the plan's 30 (listed)
      - base +18.6; final +10.0
      - 0
      - base +1.31, final +3.66, FF, every mode

@@ -51,16 +51,19 @@ are listed in `signoff/pending`.
 | Region density | at most 50% a region (plan) | **corner 57.6%** | **corner 57.7%** | floorplan check |
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff run` |
 
-Release 1.0 (tag `v1.0`, commit `44292cb`, run 17) and release 1.1 (tag `v1.1`, commit `240ab09`, run 22) each
-passed `make signoff` from a clean checkout and `signoff run --release` for both revisions. Both carry the register
-port defect and the abstract that covers the notch, which `76bf7b3` mends. Their figures are in their run records.
+Release 1.2 (tag `v1.2`, commit `624ae17`) is run 23's build: `signoff run --release` at `624ae17` over that build
+gave SIGNOFF PASS for `wds` (30 passed, recorded figures compared) and for `wds_int4` (31 passed, frozen outline
+and pins, recorded figures compared), with the rebuilt abstracts and pin tables equal to the committed ones.
+Release 1.0 (tag `v1.0`, commit `44292cb`, run 17) and release 1.1 (tag `v1.1`, commit `240ab09`, run 22) carry the
+register port defect and the abstract that covers the notch, which `76bf7b3` mends. Their figures are in their run
+records.
 
 ## Status
 
 Closed: two lanes (`LANES` = 2) set by the sizing rule, with the bench passing at two, three and four lanes; the
 outline derived from the two-lane scan netlist and held by a `die_area_um2` goal; the two-lane review
 (`doc/design_review.rst`); the INT4 specification (Kisangani-WDS Specification, section 15), RTL, model and bench
-as patches in `eco/int4/`; findings E1, E2 and L2; releases 1.0 and 1.1; on `76bf7b3`, the register port after a
+as patches in `eco/int4/`; findings E1, E2 and L2; releases 1.0, 1.1 and 1.2; on `76bf7b3`, the register port after a
 reset, the L abstract with the notch free, the four-state check of the final revision, and SIGNOFF PASS of both
 revisions on `76bf7b3` with their hand-off views rebuilt (run 23).
 
@@ -71,7 +74,8 @@ Open:
   clock-tree change would need another ECO route of every signal wire, and was not tried. It is listed in
   `signoff/pending` as `port_clocks/int4`.
 - Run 23 is not one uninterrupted make: the final revision's second ECO round, final stage, hand-off and sign-off
-  ran in a second session on the same build folder, and no release was made on `76bf7b3`.
+  ran in a second session on the same build folder. A second clean `make signoff` of `76bf7b3` (about 6 hours)
+  should reproduce both databases unaided; it was not run.
 - The corner's density is 57.6% against the plan's 50%, because both extractors read the whole window ring and must
   stay beside it. Three placements were tried. It is listed in `signoff/pending`, so the block is not signed off by
   the project's own bar either.
